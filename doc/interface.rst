@@ -94,6 +94,11 @@ its data, last and valid until the transfer. in_ready and out_valid are driven f
 depend combinationally on in_valid or out_ready. Either stream may stall for any number of cycles, so the
 sender must not assume a fixed in_ready pattern, and the receiver may hold out_ready low for any time.
 
+in_data, in_valid and in_last are registered at the port in every cycle, and a beat taken there enters a
+three-beat input buffer one cycle later. The packet parser reads the buffer, so up to four beats can be
+taken ahead of the parser while it waits (a header waiting for a free bank, for example). in_ready falls
+when the buffer has no room for a beat taken in the cycle in which it falls.
+
 A 128-bit beat holds four 32-bit lanes, lane n in bits 32n+31:32n. A residue or constant sits in bits 27:0
 of its lane. Bits 31:28 of every input lane are ignored, and in every output lane they are 0.
 
@@ -204,9 +209,10 @@ transfer of the dropped packet's last beat. An accepted configuration clears it,
 Ordering
 --------
 
-Configuration and table packets never change a block that was sent before them. Their header is not
-accepted until every earlier block has left the tiles, and in_ready stays low after their last beat until
-the new values are in place. Rows already in the output buffer keep their framing, so the output stream of
+Configuration and table packets never change a block that was sent before them. The parser takes their
+header only once every earlier block has left the tiles, and it takes no further beat after their last
+beat until the new values are in place. Beats that follow wait in the input buffer, and in_ready falls once
+it is full. Rows already in the output buffer keep their framing, so the output stream of
 earlier blocks continues unchanged while they are written.
 
 Data packets are converted with the configuration and table contents in force when their header is accepted.
@@ -286,10 +292,10 @@ BIST status, as captured:
      - the last request was refused or aborted and did not run to the end
    * - 3
      - fail
-     - at least one macro failed
+     - at least one macro failed, always 0 while rejected is 1
    * - 17:4
      - fail map
-     - bit 4 + n is macro n in the table below
+     - bit 4 + n is macro n in the table below, all 0 while rejected is 1
 
 The run is March C- (10 operations an address, 256 addresses) on all fourteen macros at once, with
 all-zero and all-one backgrounds, at the full core clock.
@@ -321,10 +327,10 @@ acknowledge each cross by a two-flop synchroniser, as a four-phase handshake:
 3. The TAP latches the result into the status, sets done and drops the request.
 4. The core drops the acknowledge when it sees the request low.
 
-The core is idle when no packet is partly received, no block or configuration is held anywhere in the unit
-and the output stream has nothing left to send. While BIST runs, in_ready is low and out_valid is low. BIST
-overwrites every macro, so the constant tables must be loaded again afterwards. The configuration registers
-keep their values.
+The core is idle when no packet is partly received, the input buffer is empty, no block or configuration is
+held anywhere in the unit and the output stream has nothing left to send. While BIST runs, in_ready is low
+and out_valid is low. BIST overwrites every macro, so the constant tables must be loaded again afterwards.
+The configuration registers keep their values.
 
 Resets
 ======
@@ -361,6 +367,10 @@ Where the resets meet the BIST handshake:
 * trst_n alone drops the request. A run in progress ends normally, and its result is not recorded. A request
   falling is never a start, so resetting the TAP cannot start BIST.
 * After trst_n the TAP accepts a new request only when it sees the acknowledge low.
+* rst_n while the result of a finished run is being transferred, from the rise of the acknowledge until the
+  TAP has seen it, gives one of two outcomes. Either the TAP records the run's result, or it records the
+  request as rejected, with fail and the fail map 0. Which one depends on where the reset falls against tck,
+  and a mix of the two is never recorded. A reset after the TAP has recorded the result changes nothing.
 
 Scan chains
 ===========

@@ -369,7 +369,10 @@ The TAP and the core exchange the start request and the result by a four-phase l
 holds the request, and a clk flop holds the acknowledge. Each crosses by a two-flop synchroniser. The result
 (rejected, fail and the fail map) is held in core registers while the acknowledge is high, and the TAP loads
 it into its status flops when it sees the acknowledge, so the multi-bit result crosses as held data qualified
-by the synchronised acknowledge. The protocol is given in the interface manual. The cases below are handled
+by the synchronised acknowledge. A refusal sets only the rejected bit of the held result, and the TAP shows
+fail and the fail map as 0 beside it. A core reset during the transfer lets the acknowledge rise again for a
+refusal while the TAP may still see the old one, and since only the rejected bit can change then, the TAP
+records either the whole result or a rejection. The protocol is given in the interface manual. The cases below are handled
 as follows.
 
 .. list-table::
@@ -635,3 +638,22 @@ The RTL is frozen at commit 31b6a1c. The tile's RTL has not changed since cb8ace
 passes a whole sign-off run. The last top-level changes joined the scan chains through the tiles and deepened
 the output stream's row buffer to four rows for N = 2 * COLS. A later RTL change needs a reason from a report,
 a review finding or a failing test, and is recorded in runs/ with that reason.
+
+Changes after the freeze, each without effect on the converted values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - in_data, in_valid and in_last registered at the port, a three-beat input buffer ahead of the parser,
+       and the BIST hold two cycles long so that a beat taken as it begins counts as work
+     - in_valid drove the 128 beat-data enables of the parser after its input budget, setup -15.8 ps at SS
+       in the whole sign-off run of the rebuilt top (runs/top_eco.rst)
+   * - the scaler's read tags as packed vectors
+     - synthesis turned each unpacked tag array into one word named after element 0, and the rtl check of the
+       same run paired 228 registers wrongly
+   * - a BIST refusal sets only the rejected bit of the held result, and the TAP captures fail and the fail
+       map as 0 beside rejected
+     - a core reset just after the acknowledge rose could let the TAP record a mix of the old result and a
+       rejection

@@ -90,7 +90,7 @@ reason = "BIST acknowledge level and the sticky error bit from clk, each taken b
 scheme = "qualified"
 from = ["u_mbist.bist_result"]
 to = ["u_tap.status_rejected", "u_tap.status_fail", "u_tap.status_map"]
-reason = "the BIST result is held in clk registers while the acknowledge is high, and the TAP loads it only once its synchronised copy of the acknowledge is high"
+reason = "the BIST result is held in clk registers while the acknowledge is high, and the TAP loads it only once its synchronised copy of the acknowledge is high. After a core reset the acknowledge of a refusal can follow the old one before the TAP sees it fall, and a refusal changes only the rejected bit, so the TAP records the whole old result or a rejection; its capture shows fail and the map as 0 beside rejected"
 
 # a residue fills bits 27:0 of its 32-bit lane, and the interface holds bits 31:28 of every output lane at 0
 [[allow]]

@@ -103,6 +103,7 @@ module bcu_mbist (
 
   // handshake and run control
   logic [3:0] drain_count;
+  logic       hold_settled;
   logic       refuse;
   logic       finish;
 
@@ -136,8 +137,12 @@ module bcu_mbist (
             bist_hold <= 1'b1;
           end
         end
+        // a beat taken at the port as the hold begins shows in core_idle only
+        // two cycles later
         STATE_HOLD: begin
-          state <= STATE_CHECK;
+          if (hold_settled) begin
+            state <= STATE_CHECK;
+          end
         end
         STATE_CHECK: begin
           if (core_idle) begin
@@ -179,6 +184,10 @@ module bcu_mbist (
   end
 
   always_ff @(posedge clk) begin
+    hold_settled <= state == STATE_HOLD;
+  end
+
+  always_ff @(posedge clk) begin
     if (state == STATE_DRAIN) begin
       drain_count <= drain_count + 4'd1;
     end else begin
@@ -187,9 +196,13 @@ module bcu_mbist (
   end
 
   // result, held while bist_ack is high
+  // A refusal sets only the rejected bit, and the TAP reads fail and the map
+  // as 0 beside it. After a core reset the acknowledge can rise again while
+  // the TAP still sees the old one, so its sample is then either the old
+  // result or the rejection, never a mix of their bits.
   always_ff @(posedge clk) begin
     if (refuse) begin
-      bist_result <= {14'd0, 1'b0, 1'b1};
+      bist_result[0] <= 1'b1;
     end else if (finish) begin
       bist_result <= {fail_q, |fail_q, 1'b0};
     end

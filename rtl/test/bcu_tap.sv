@@ -120,7 +120,8 @@ module bcu_tap (
   assign request_update = (state == UPDATE_DR) && (instruction == IR_BIST) && dr_shift[0];
 
   // bist_result_async is stable while the acknowledge is high, so it is
-  // latched without a synchroniser once ack_sync is seen
+  // latched without a synchroniser once ack_sync is seen. A core reset can
+  // change its rejected bit alone while ack_sync still shows an old acknowledge.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_req <= 1'b0;
@@ -148,7 +149,8 @@ module bcu_tap (
     if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE: dr_shift <= IDCODE;
-        IR_BIST:   dr_shift[17:0] <= {status_map, status_fail, status_rejected, status_done, bist_req};
+        IR_BIST:   dr_shift[17:0] <= {status_rejected ? 14'd0 : status_map, status_fail && !status_rejected,
+                                      status_rejected, status_done, bist_req};
         IR_ERROR:  dr_shift[0] <= error_sync;
         default:   dr_shift[0] <= 1'b0;
       endcase

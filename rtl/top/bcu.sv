@@ -442,15 +442,13 @@ module bcu
   );
 
   // idle
-  // A header taken in this cycle counts as work, since the parser shows it
-  // only from the next cycle.
   assign front_idle = reorder_empty && !scaler_busy && !sequencer_busy && !commit_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       core_idle <= 1'b0;
     end else begin
-      core_idle <= front_idle && !input_busy && !(in_valid && in_ready) && output_idle && stream_idle;
+      core_idle <= front_idle && !input_busy && output_idle && stream_idle;
     end
   end
 

@@ -133,10 +133,10 @@ module bcu_scaler
 
   // read tag, aligned with read_data three cycles later
   logic [2:0] tag_valid;
-  logic [1:0] tag_lane [3];
-  logic [3:0] tag_set [3];
-  logic       tag_scale [3];
-  logic       tag_last [3];
+  logic [2:0][1:0] tag_lane;
+  logic [2:0][3:0] tag_set;
+  logic [2:0]      tag_scale;
+  logic [2:0]      tag_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin

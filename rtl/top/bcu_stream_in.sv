@@ -32,6 +32,77 @@ module bcu_stream_in
   output logic         busy
 );
 
+  // port register
+  // Every stream input goes straight into a flop, and in_ready comes from one.
+  // A beat taken at the port reaches the buffer a cycle later, so in_ready
+  // reserves room for it and for the beat of the cycle in which it falls.
+  localparam int DEPTH = 3;
+
+  logic [127:0] port_data;
+  logic         port_valid;
+  logic         port_last;
+  logic         port_ready;
+  logic         arrive;
+
+  always_ff @(posedge clk) begin
+    port_data <= in_data;
+    port_last <= in_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_valid <= in_valid;
+      port_ready <= in_ready;
+    end
+  end
+
+  assign arrive = port_valid && port_ready;
+
+  // skid buffer
+  logic [128:0] entry [DEPTH];
+  logic [1:0]   write_slot;
+  logic [1:0]   read_slot;
+  logic [1:0]   held;
+  logic [1:0]   held_next;
+  logic [127:0] s_data;
+  logic         s_valid;
+  logic         s_last;
+  logic         s_ready;
+  logic         s_transfer;
+
+  assign s_transfer = s_valid && s_ready;
+  assign held_next = held + 2'(arrive) - 2'(s_transfer);
+
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      entry[write_slot] <= {port_last, port_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 2'd0;
+      read_slot <= 2'd0;
+      held <= 2'd0;
+      in_ready <= 1'b0;
+    end else begin
+      if (arrive) begin
+        write_slot <= write_slot == 2'(DEPTH - 1) ? 2'd0 : write_slot + 2'd1;
+      end
+      if (s_transfer) begin
+        read_slot <= read_slot == 2'(DEPTH - 1) ? 2'd0 : read_slot + 2'd1;
+      end
+      held <= held_next;
+      in_ready <= !bist_hold && 3'(held_next) + 3'(in_ready) < 3'(DEPTH);
+    end
+  end
+
+  assign s_valid = held != 2'd0;
+  assign {s_last, s_data} = entry[read_slot];
+
   // packet kinds are the opcodes, 0 for an unknown one
   localparam logic [1:0] KIND_NONE = 2'd0;
   localparam logic [1:0] KIND_DATA = OP_DATA[1:0];
@@ -57,10 +128,10 @@ module bcu_stream_in
   logic        overlong;
   logic [7:0]  index;
 
-  assign transfer = in_valid && in_ready;
+  assign transfer = s_transfer;
 
   always_comb begin
-    case (in_data[3:0])
+    case (s_data[3:0])
       OP_DATA: port_kind = KIND_DATA;
       OP_CONFIG: port_kind = KIND_CONFIG;
       OP_TABLE: port_kind = KIND_TABLE;
@@ -69,7 +140,7 @@ module bcu_stream_in
   end
 
   // header admission
-  // A header is looked at while it waits with in_ready low, and in_ready is
+  // A header is looked at while it waits with s_ready low, and s_ready is
   // raised for it only once its packet can be taken. Configuration and table
   // packets wait for the whole datapath to drain, data packets for a free
   // reorder bank.
@@ -86,12 +157,12 @@ module bcu_stream_in
     case (state)
       STATE_HEAD: begin
         if (transfer) begin
-          ready_next = !bist_hold && !in_last;
+          ready_next = !bist_hold && !s_last;
         end else begin
-          ready_next = !bist_hold && in_valid && header_ok;
+          ready_next = !bist_hold && s_valid && header_ok;
         end
       end
-      STATE_PAYLOAD: ready_next = !bist_hold && !(transfer && in_last);
+      STATE_PAYLOAD: ready_next = !bist_hold && !(transfer && s_last);
       default: ready_next = 1'b0;
     endcase
   end
@@ -102,19 +173,19 @@ module bcu_stream_in
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_HEAD;
-      in_ready <= 1'b0;
+      s_ready <= 1'b0;
     end else begin
-      in_ready <= ready_next;
+      s_ready <= ready_next;
       case (state)
         STATE_HEAD: begin
-          if (transfer && in_last) begin
+          if (transfer && s_last) begin
             state <= STATE_FINISH;
           end else if (transfer) begin
             state <= STATE_PAYLOAD;
           end
         end
         STATE_PAYLOAD: begin
-          if (transfer && in_last) begin
+          if (transfer && s_last) begin
             state <= STATE_FINISH;
           end
         end
@@ -139,7 +210,7 @@ module bcu_stream_in
     if (transfer) begin
       if (state == STATE_HEAD) begin
         kind <= port_kind;
-        remaining <= in_data[31:16];
+        remaining <= s_data[31:16];
         overlong <= 1'b0;
         index <= 8'd0;
       end else begin
@@ -167,10 +238,10 @@ module bcu_stream_in
   always_ff @(posedge clk) begin
     if (transfer) begin
       beat_header <= state == STATE_HEAD;
-      beat_last <= in_last;
+      beat_last <= s_last;
       beat_kind <= state == STATE_HEAD ? port_kind : kind;
       beat_index <= index;
-      beat_data <= in_data;
+      beat_data <= s_data;
     end
   end
 
@@ -248,6 +319,6 @@ module bcu_stream_in
     end
   end
 
-  assign busy = state != STATE_HEAD;
+  assign busy = state != STATE_HEAD || held != 2'd0 || arrive;
 
 endmodule
