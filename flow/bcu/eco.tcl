@@ -300,7 +300,28 @@ proc last_unreachable_pin {} {
   return $name
 }
 source $::env(FASTROUTE_TCL)
+# every wire but the supplies', for the last attempt: the router then routes all signal and clock nets
+# again from fresh guides, as in the base flow
+proc clear_all_wires { block } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
 set attempt 0
+set attempts 3
+if { [env_var_equals ECO_FULL_ROUTE 1] } {
+  utl::info FLW 971 "ECO_FULL_ROUTE: [clear_all_wires $block] wires removed, every net is routed again"
+  set attempt [expr { $attempts - 1 }]
+}
 while { 1 } {
   incr attempt
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -309,8 +330,13 @@ while { 1 } {
   }
   # the error carries only its code; the pin is in the log that this run writes
   set name [last_unreachable_pin]
-  if { $attempt >= 3 || ![string match *DRT-1231* $message] || $name eq "" } {
+  if { $attempt >= $attempts || ![string match *DRT-1231* $message] || $name eq "" } {
     error $message
+  }
+  if { $attempt == $attempts - 1 } {
+    # a second pin without access point: the signal nets are routed again from the guides
+    utl::warn FLW 972 "routing attempt $attempt: $message at $name; [clear_all_wires $block] wires removed, every net is routed again"
+    continue
   }
   # the database keeps the escapes of the router's message (u_config.s_log\[1\]...)
   set inst [$block findInst $name]
