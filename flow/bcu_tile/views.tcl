@@ -18,10 +18,12 @@ if { $::env(VIEW_CORNER) eq "slow" } {
   write_verilog $::env(VIEW_DIR)/bcu_tile.v
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/bcu_tile.lef.new
 }
+# every corner times the extracted wires, the slow one too: extraction alone leaves the timer without
+# them, and the slow view's clock tree and input setup came out 40 to 60 ps short
 if { !$routed } {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-} elseif { $::env(VIEW_CORNER) ne "slow" } {
+} else {
   read_spef $::env(VIEW_DIR)/bcu_tile.spef
 }
 
