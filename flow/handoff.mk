@@ -1,25 +1,43 @@
-# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints by mode
+# hand-off of both levels: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner,
+# SDC of each mode and the power-virus activity
 
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_RUN = $(TOP_SCRIPT_ENV) openroad -threads $(HANDOFF_THREADS) -no_init -exit $(TOP_CONFIG)/handoff.tcl
 
-.PHONY: all handoff
+.PHONY: all handoff handoff-tile handoff-top
 all: handoff
-handoff: $(HANDOFF)/bcu_tile/bcu_tile.gds $(HANDOFF)/bcu/bcu.gds
+handoff: handoff-tile handoff-top
+handoff-tile: $(HANDOFF)/bcu_tile/bcu_tile.odb
+handoff-top: $(HANDOFF)/bcu/bcu.odb
 
-$(HANDOFF)/bcu_tile/bcu_tile.gds: $(TILE_VIEW_DIR)/bcu_tile.lef
+# $(1) level, $(2) database, $(3) modes
+define handoff_sessions
 	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp $(TILE_VIEW_DIR)/bcu_tile.lef $(TILE_VIEW_DIR)/bcu_tile_*.lib $(TILE_VIEW_DIR)/bcu_tile.v \
-		$(TILE_VIEW_DIR)/bcu_tile.spef $(@D)
-	cp constraints/bcu_tile_func.sdc constraints/bcu_tile_shift.sdc $(@D)
-	cp $(TILE_VIEW_DIR)/bcu_tile.gds $@
-
-$(HANDOFF)/bcu/bcu.gds: $(TOP_BUILD)/eco.gds flow/bcu/handoff.tcl flow/bcu/handoff.sdc
-	rm -rf $(@D)
-	mkdir -p $(@D)
+	mkdir -p $(@D)/logs
 	for corner in SS TT FF; do \
-	  $(TOP_SCRIPT_ENV) TOP_DB=$(TOP_BUILD)/eco.odb VIEW_CORNER=$$corner HANDOFF_DIR=$(@D) \
-	    $(TOP_OPENROAD) flow/bcu/handoff.tcl > $(@D)/$$corner.log 2>&1 || exit 1; \
+	  HANDOFF_DESIGN=$(1) HANDOFF_DB=$(2) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(@D) \
+	    $(HANDOFF_RUN) > $(@D)/logs/$$corner.log 2>&1 || exit 1; \
 	done
-	cp constraints/bcu_common.tcl constraints/bcu_func.sdc constraints/bcu_mbist.sdc constraints/bcu_shift.sdc $(@D)
-	cp $(TOP_BUILD)/eco.gds $@
+	for mode in $(3); do \
+	  HANDOFF_DESIGN=$(1) HANDOFF_DB=$(2) HANDOFF_CORNER=SS HANDOFF_DIR=$(@D) HANDOFF_SDC=constraints/$(1)_$$mode.sdc \
+	    $(HANDOFF_RUN) > $(@D)/logs/$$mode.log 2>&1 || exit 1; \
+	done
+endef
+
+# the routed tile as signed off, with the views that the top was built with
+$(HANDOFF)/bcu_tile/bcu_tile.odb: $(TILE_BUILD)/final.odb $(TILE_VIEW_DIR)/bcu_tile.lef $(IR_BUILD)/tile/virus.saif \
+		$(TOP_CONFIG)/handoff.tcl constraints/bcu_tile_func.sdc constraints/bcu_tile_shift.sdc
+	$(call handoff_sessions,bcu_tile,$(TILE_BUILD)/final.odb,func shift)
+	cp $(TILE_VIEW_DIR)/bcu_tile.gds $(TILE_VIEW_DIR)/bcu_tile.lef $(TILE_VIEW_DIR)/bcu_tile_slow.lib \
+		$(TILE_VIEW_DIR)/bcu_tile_typ.lib $(TILE_VIEW_DIR)/bcu_tile_fast.lib $(TILE_VIEW_DIR)/bcu_tile.v $(@D)
+	cp $(IR_BUILD)/tile/virus.saif $(@D)/bcu_tile_virus.saif
+	cp $(TILE_BUILD)/final.odb $@
+
+# the top after its ECO, with the tile's layout merged into its GDS
+$(HANDOFF)/bcu/bcu.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.gds $(TOP_VIEWS) $(IR_BUILD)/top/virus.saif \
+		$(TOP_CONFIG)/handoff.tcl $(TOP_CONFIG)/handoff.sdc $(TOP_SDC)
+	$(call handoff_sessions,bcu,$(TOP_BUILD)/eco.odb,func mbist shift)
+	cp $(TOP_BUILD)/eco.gds $(@D)/bcu.gds
+	cp $(IR_BUILD)/top/virus.saif $(@D)/bcu_virus.saif
+	cp $(TOP_BUILD)/eco.odb $@

@@ -74,3 +74,11 @@ Verilog, KLayout and Python 3.11.
                         # scan shift simulation, four-state reset check, flat timing, level targets, IR maps
 
 build/ holds every generated file and is never committed.
+
+## Hand-off
+
+`make` (target `handoff`) writes the views of both levels into build/handoff/bcu_tile and build/handoff/bcu:
+the database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode and the
+power-virus activity as SAIF. doc/integration.rst lists them with the pins, supply, clocks, budgets and test
+hook-up. The top's set is made from the ECO stage's database, so only the tile's can be built until
+`make top-eco` completes a run.
