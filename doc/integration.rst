@@ -309,7 +309,7 @@ Memory BIST
 -----------
 
 A BIST run is requested through the TAP's BIST register and checks all fourteen SRAMs with March C- at the
-full core clock. A run takes 5,120 clk cycles or more, about 4.3 us, and is obeyed only while the unit is
+full core clock. A run takes about 2,600 clk cycles (2.2 us) from the request, and is obeyed only while the unit is
 out of reset and idle. Otherwise the request is answered as rejected. During a run in_ready and out_valid
 are low. The run overwrites every SRAM, so the chip must load the constant tables again before the next
 data block.

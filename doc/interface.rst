@@ -242,6 +242,32 @@ coefficient, since each coefficient leaves as 2 * COLS beats a pass. This holds 
 in_valid is high whenever in_ready is. Passes follow each other with no idle cycle while an output bank is
 free, so for N >= 2 * COLS the interval between the same beat of two groups is exactly S * P * N cycles.
 
+For N < 2 * COLS the output stream sets the rate, and the interval is exactly 2 * COLS * S * P cycles from the
+first group on, with one exception. For COLS < N < 2 * COLS the stream of the first block after the stack has
+been idle reads the output bank that the stack is still writing, and falls behind. The group intervals of
+that block are never shorter than 2 * COLS * S * P cycles and exceed it by at most the lag below in all. From
+the first group of the next block on every interval is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - S
+     - interval in cycles
+     - lag of the first block in cycles
+   * - 1 to 3
+     - 64
+     - 384 * P
+     - 0
+   * - 4
+     - 64
+     - 384 * P
+     - 126
+   * - 5
+     - 32
+     - 192 * P
+     - 57
+
 Test access port
 ================
 

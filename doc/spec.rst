@@ -361,9 +361,10 @@ Memory BIST
 ===========
 
 The BIST runs March C- (10 operations an address) over the 256 addresses of all fourteen macros at once, with
-an all-zero and an all-one background, at the full core clock. A run takes at least 2 * 10 * 256 = 5,120
-cycles, about 4.3 us. The collar of each macro reuses the functional address and data registers and adds a
-comparator that sets the macro's bit of the fail map.
+its write elements laying an all-zero and then an all-one background, at the full core clock. The operations
+take 10 * 256 = 2,560 cycles, and the acknowledge rises about 2,600 cycles after the request (2.2 us). The
+collar of each macro reuses the functional address and data registers and adds a comparator that sets the
+macro's bit of the fail map.
 
 The TAP and the core exchange the start request and the result by a four-phase level handshake. A TCK flop
 holds the request, and a clk flop holds the acknowledge. Each crosses by a two-flop synchroniser. The result
@@ -570,9 +571,12 @@ The runs of the top-level testbench are:
      - two and four passes, output order by group, pass, coefficient and limb, out_last, and two passes at
        N = 2 * COLS with every group interval exact
    * - test=short_n
-     - N = 1 and N = 2, idle slots and S from max(N, COLS)
+     - N = 1, 2, 4 and 5, idle slots, S from max(N, COLS) and every group interval, with the lag of the first
+       block that the interface manual allows at N = 4 and 5
    * - test=reconfig
-     - a configuration and a table packet right after a block held in the output buffer by out_ready low
+     - a configuration and a table packet right after a block held in the output buffer by out_ready low, then
+       in_valid and in a second round out_ready low once before each beat position of a packet, the header and
+       the last beat included
    * - test=bad_packets
      - short, long and unknown packets, data of a wrong length or before any configuration, malformed
        configuration and table packets, then normal traffic
@@ -584,9 +588,16 @@ The runs of the top-level testbench are:
      - requests during traffic, updates while busy, trst_n during traffic
    * - test=resets
      - each reset alone and both together at their minimum length, in mid-traffic, during a run and in each
-       cycle of the handshake's crossings, with an access in the first cycle after each reset
+       cycle of the handshake's crossings, with an access in the first cycle after each reset. rst_n while
+       beats wait in the input buffer and in mid-payload, each followed by a fresh configuration and block.
+       rst_n in each clk cycle of a failing run's result transfer, from the end of the run to three tck
+       periods later, where every status must be the run's result or a rejection, and the count of each
+       is printed
    * - test=cases
      - fixed inputs with their expected results, kept in tests/cases/
+   * - test=virus
+     - N = 2 * COLS with every slot scaled, every group interval exact, and the activity window printed.
+       +virus_n=4 and +virus_n=5 check the lag of the first block given in the interface manual
 
 The tile's testbench runs:
 
@@ -608,6 +619,8 @@ The tile's testbench runs:
      - the four passes' constants selected by west_pass, register writes between coefficients
    * - test=reset
      - reset in mid-coefficient at its minimum length and a slot in the first cycle after it
+   * - test=virus
+     - N = COLS with random operands in every cycle and no gap
 
 The Python reference model has unit tests of the Barrett forms (both widths, moduli at both ends of the range,
 the largest z, and the bound of two corrections), the derived sizes and the packet checks, and property tests
@@ -628,6 +641,16 @@ Further checks:
 * the floorplan check in CI, which holds the placed design and the flow's settings to the outline,
   utilisation, keep-outs, pin sides, macro orientation, scan chains and routing layers,
 * the project's checks of flat timing across the hierarchy, clock skew and the SLVT share.
+
+Three mutants survive because no stimulus that the specification allows can observe them:
+
+* The scaler's read-tag valid flags without their reset. The reset clears the scaler's read enable in its
+  first cycle, and the shortest core reset shifts zeros through all three tag stages before it ends.
+* A tile's high Barrett word written on every write to its column. The top writes the modulus, the low word
+  and the high word of a column in that order, so the last write leaves the right value.
+* The product_last flag of a tile column without its reset. With the tile's minimum reset of two cycles, the
+  done flag behind it is still held in reset in the cycle after it last holds a value from before the reset.
+  Only a reset of one cycle would show it, and that is too short for the rest of the tile.
 
 Results and the figures they give are recorded in runs/.
 

@@ -24,6 +24,8 @@ module bcu_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam int BIST_BITS = 18;
   localparam int CASE_DEPTH = 8192;
+  localparam int TRANSFER_BEFORE = 4;
+  localparam int TRANSFER_CYCLES = 80;
 
   // macro numbers in the fail map
   localparam logic [MACROS-1:0] MAP_REORDER = 14'b00_0000_0000_0011;
@@ -179,16 +181,24 @@ module bcu_tb;
   int blocks;
   int groups;
   int group_cycles [int];
+  int group_lag [int];
   longint group_start [int];
 
   // stream driver and monitor
   typedef enum int {RUNNING, ENTERING, HELD, LEAVING} reset_phase_t;
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STEP} ready_mode_t;
 
   reset_phase_t reset_phase = ENTERING;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 60;
   int gap_percent = 0;
+  int step = 0;
+  int gap_phase = -1;
+  int stall_phase = -1;
+  int input_position = 0;
+  int output_position = 0;
+  bit gap_taken = 1'b0;
+  bit stall_taken = 1'b0;
   bit outputs_unchecked = 1'b0;
   bit output_held = 1'b0;
   logic [127:0] held_data;
@@ -273,6 +283,15 @@ module bcu_tb;
       return size;
     endfunction
 
+    // extra cycles in all over the first block's group intervals after an idle stack, from the manual
+    static function int first_block_lag(int n);
+      case (n)
+        4: return 126;
+        5: return 57;
+        default: return 0;
+      endcase
+    endfunction
+
     static function bit modulus_ok(longint unsigned modulus);
       return modulus > MODULUS_FLOOR && modulus < MODULUS_CEILING;
     endfunction
@@ -355,6 +374,7 @@ module bcu_tb;
       // below N = 2 * COLS the output stream, at one beat a cycle, sets the pace
       for (int group = 0; group < 4; group++) begin
         group_cycles[groups] = size * setup.passes * (slot_width(n) > 2 * COLS ? slot_width(n) : 2 * COLS);
+        group_lag[groups] = first_block_lag(n);
         for (int pass = 0; pass < setup.passes; pass++)
           for (int coefficient = group * size; coefficient < (group + 1) * size; coefficient++)
             for (int column = 0; column < COLS; column++)
@@ -612,6 +632,8 @@ module bcu_tb;
       pending.delete();
       expected.delete();
       output_held = 1'b0;
+      input_position = 0;
+      output_position = 0;
     endfunction
 
     static function void note_input(beat_t beat);
@@ -801,11 +823,21 @@ module bcu_tb;
         fail($sformatf("%s: BIST status %s, expected %s", what, status_text(status), status_text(want)));
     endtask
 
+    // first_group opens a block on an idle stack, whose first groups may lag as the manual allows
     static task check_intervals(int first_group, int last_group, string what);
-      for (int group = first_group + 1; group <= last_group; group++)
-        if (group_start[group] - group_start[group - 1] != group_cycles[group])
+      longint interval;
+      longint lag = 0;
+      for (int group = first_group + 1; group <= last_group; group++) begin
+        interval = group_start[group] - group_start[group - 1];
+        if (group < first_group + 4 && group_lag[group] > 0 && interval >= group_cycles[group])
+          lag += interval - group_cycles[group];
+        else if (interval != group_cycles[group])
           fail($sformatf("%s: group %0d began %0d cycles after group %0d, expected %0d", what, group,
-                         group_start[group] - group_start[group - 1], group - 1, group_cycles[group]));
+                         interval, group - 1, group_cycles[group]));
+      end
+      if (lag > group_lag[first_group])
+        fail($sformatf("%s: the first block's groups lag by %0d cycles in all, at most %0d allowed", what, lag,
+                       group_lag[first_group]));
     endtask
 
     // a random block for a setup that need not be in force yet
@@ -938,6 +970,25 @@ module bcu_tb;
       wait_drained();
       check_intervals(first, groups - 1, "N = 2, two passes");
 
+      // between COLS and 2 * COLS the first block after an idle stack may lag
+      value = random_setup(4, 4, 1);
+      send_setup(value);
+      send_tables(value);
+      first = groups;
+      send_block();
+      send_block();
+      wait_drained();
+      check_intervals(first, groups - 1, "N = 4");
+
+      value = random_setup(5, 3, 2);
+      send_setup(value);
+      send_tables(value);
+      first = groups;
+      send_block();
+      send_block();
+      wait_drained();
+      check_intervals(first, groups - 1, "N = 5, two passes");
+
       value = random_setup(2, 0, 1);
       send_setup(value);
       send_tables(value);
@@ -994,6 +1045,22 @@ module bcu_tb;
       send_tables(third);
       send_block();
       wait_drained();
+      ready_mode = READY_ALWAYS;
+
+      // in_valid low once before every beat position of a packet, header and last beat included, and then
+      // out_ready low once at every beat position of a block's output
+      step = 8;
+      for (int phase = 0; phase < 2 * step; phase++) begin
+        gap_phase = phase < step ? phase : -1;
+        stall_phase = phase < step ? -1 : phase - step;
+        ready_mode = phase < step ? READY_ALWAYS : READY_STEP;
+        send_setup(first);
+        send_tables(first);
+        send_block();
+        wait_drained();
+      end
+      gap_phase = -1;
+      stall_phase = -1;
       ready_mode = READY_ALWAYS;
     endtask
 
@@ -1512,6 +1579,65 @@ module bcu_tb;
       wait_drained();
     endtask
 
+    // rst_n in each cycle of a finished run's result transfer, from the rise of the acknowledge until
+    // after the TAP has recorded the result. in_ready rises again as the run gives the macros back, which
+    // marks its end. Each scan that requests a run captures the status that the trial before it left.
+    static task reset_in_transfer();
+      logic [BIST_BITS-1:0] status;
+      logic [BIST_BITS-1:0] result = {MAP_SCALED, 4'b1010};
+      longint requested;
+      int run_end = 0;
+      int updates;
+      int recorded = 0;
+      int refused = 0;
+      int trials = 0;
+
+      inject_fault(RAM_256X32, -1, 77, 13, 1'b1);
+      tap_ir(IR_BIST);
+      bist_shift(1'b1, status);
+      requested = tap_update_cycle;
+      while (in_ready !== 1'b0 && cycle < requested + 200)
+        @(posedge clk);
+      while (in_ready !== 1'b1 && cycle < requested + 20000)
+        @(posedge clk);
+      run_end = int'(cycle - requested);
+      bist_wait(status);
+      check_status(status, result, STATUS_ALL, "run without a reset");
+      $display("run end %0d cycles after Update-DR", run_end);
+
+      for (int offset = run_end - TRANSFER_BEFORE; offset <= run_end + TRANSFER_CYCLES; offset++) begin
+        tap_idle(6);
+        updates = tap_updates;
+        fork
+          bist_shift(1'b1, status);
+          reset_after_update(updates, offset, 1'b1);
+        join
+        if (offset > run_end - TRANSFER_BEFORE)
+          count_outcome(status, offset - 1, result, recorded, refused);
+        if (status[0] !== 1'b0)
+          fail($sformatf("bench: the request for rst_n %0d cycles after Update-DR met a busy status", offset));
+        trials++;
+      end
+      tap_idle(6);
+      bist_shift(1'b0, status);
+      count_outcome(status, run_end + TRANSFER_CYCLES, result, recorded, refused);
+      clear_faults();
+      $display("rst_n in the result transfer: %0d trials, %0d recorded the result, %0d the refusal", trials, recorded, refused);
+      if (recorded == 0 || refused == 0)
+        fail("rst_n in the result transfer: the sweep did not reach from the run's end to the recorded result");
+    endtask
+
+    static function void count_outcome(logic [BIST_BITS-1:0] status, int offset, logic [BIST_BITS-1:0] result,
+                                       ref int recorded, ref int refused);
+      if (status === result)
+        recorded++;
+      else if (status === STATUS_REJECTED)
+        refused++;
+      else
+        fail($sformatf("rst_n %0d cycles after Update-DR, in the result transfer: BIST status %s, expected %s or %s",
+                       offset, status_text(status), status_text(result), status_text(STATUS_REJECTED)));
+    endfunction
+
     // the next beat waits at the input while the reset is held
     static task core_reset_then(beat_t beats [$], int accept);
       fork
@@ -1663,6 +1789,36 @@ module bcu_tb;
       send_block();
       wait_drained();
 
+      // rst_n while the input buffer holds beats that the parser has not taken: a data header waiting for
+      // a free bank, then the middle of a payload. A fresh configuration follows in the first cycle after.
+      for (int trial = 0; trial < 2; trial++) begin
+        longint taken;
+        send_setup(value);
+        send_tables(value);
+        send_block();
+        send_block();
+        taken = input_beats + pending.size();
+        send_block();
+        if (trial == 0) begin
+          while (input_beats < taken + 3 || in_ready !== 1'b0)
+            @(posedge clk);
+          wait_cycles(30);
+        end else begin
+          wait_cycles($urandom_range(8, 1));
+          while (input_beats < taken + 60 || in_ready !== 1'b1)
+            @(posedge clk);
+        end
+        value = random_setup(12, 12, 1);
+        beats.delete();
+        setup_beats(beats, value);
+        core_reset_then(beats, 1);
+        send_tables(value);
+        send_block();
+        wait_drained();
+      end
+
+      reset_in_transfer();
+
       // the core reset alone while the TAP is in the middle of a shift
       tap_ir(IR_IDCODE);
       fork
@@ -1738,6 +1894,8 @@ module bcu_tb;
       for (int block = 0; block < VIRUS_BLOCKS; block++)
         send_block();
       wait_drained();
+      $display("virus: first group intervals %0d, %0d and %0d cycles", group_start[1] - group_start[0],
+               group_start[2] - group_start[1], group_start[3] - group_start[2]);
       check_intervals(0, groups - 1, "virus");
       if (virus_cycles != VIRUS_WINDOW_BLOCKS * 4 * group_size(n) * pace)
         fail($sformatf("virus window of %0d cycles for %0d blocks, expected %0d", virus_cycles, VIRUS_WINDOW_BLOCKS,
@@ -1779,10 +1937,17 @@ module bcu_tb;
         last_progress = cycle;
         if (pending.size() == 0)
           fatal("bench: a beat was taken that was never queued");
+        input_position = pending[0].last ? 0 : input_position + 1;
+        gap_taken = 1'b0;
         Steps::note_input(pending.pop_front());
       end
       if (!in_valid || in_ready) begin
-        if (pending.size() > 0 && $urandom_range(99, 0) >= gap_percent) begin
+        if (pending.size() > 0 && gap_phase >= 0 && input_position % step == gap_phase && !gap_taken) begin
+          gap_taken = 1'b1;
+          in_valid <= 1'b0;
+          in_data <= Steps::noise();
+          in_last <= 1'($urandom);
+        end else if (pending.size() > 0 && $urandom_range(99, 0) >= gap_percent) begin
           in_valid <= 1'b1;
           in_data <= pending[0].data;
           in_last <= pending[0].last;
@@ -1800,7 +1965,11 @@ module bcu_tb;
         fail("out_valid, out_data or out_last changed before the transfer");
       if (out_valid && out_ready) begin
         last_progress = cycle;
+        output_position = out_last ? 0 : output_position + 1;
+        stall_taken = 1'b0;
         Steps::note_output();
+      end else if (out_valid && ready_mode == READY_STEP && output_position % step == stall_phase) begin
+        stall_taken = 1'b1;
       end
       output_held = out_valid && !out_ready;
       held_data = out_data;
@@ -1811,6 +1980,7 @@ module bcu_tb;
     case (ready_mode)
       READY_ALWAYS: out_ready <= 1'b1;
       READY_RANDOM: out_ready <= $urandom_range(99, 0) < ready_percent;
+      READY_STEP: out_ready <= stall_taken || output_position % step != stall_phase;
       default: out_ready <= 1'b0;
     endcase
 

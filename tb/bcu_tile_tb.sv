@@ -7,6 +7,7 @@ module bcu_tile_tb;
   localparam logic [RES_W-1:0] RES_MAX = {RES_W{1'b1}};
   localparam logic [RES_W-1:0] MODULUS_FLOOR = RES_W'(1) << (RES_W - 1);
   localparam int RESET_CYCLES = 8;
+  localparam int MIN_RESET_CYCLES = 2;
   localparam int FIRST_OUTPUT_LIMIT = 27 + COLS;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam int OVERDUE_CYCLES = 300;
@@ -415,9 +416,9 @@ module bcu_tile_tb;
     idle(gap);
   endtask
 
-  // rst_n is sampled low on exactly RESET_CYCLES edges, and the next driven cycle releases it
-  task automatic apply_reset();
-    repeat (RESET_CYCLES) begin
+  // rst_n is sampled low on exactly length edges, and the next driven cycle releases it
+  task automatic apply_reset(int length = RESET_CYCLES);
+    repeat (length) begin
       @(posedge clk);
       drive_idle();
       rst_n_drive = 1'b0;
@@ -740,7 +741,7 @@ module bcu_tile_tb;
       if (n % 12 == 0) fill_operands(12, UNIFORM);
       send_slot(n % 12, 12, (n / 12) % MAX_PASSES);
     end
-    apply_reset();
+    apply_reset(MIN_RESET_CYCLES);
     load_random_passes(1'b0);
     repeat (40) begin
       fill_operands(12, UNIFORM);
@@ -754,7 +755,7 @@ module bcu_tile_tb;
       send_coefficient(COLS, random_pass(), 0);
     end
     while (expected.size() > COLS + 1) idle_cycle();
-    apply_reset();
+    apply_reset(MIN_RESET_CYCLES);
     load_random_passes(1'b1);
     repeat (40) begin
       fill_operands(COLS, CORNER);
@@ -767,7 +768,7 @@ module bcu_tile_tb;
       write_register(register_address($urandom_range(MAX_PASSES - 1), $urandom_range(COLS - 1), $urandom_range(2)),
                      $urandom);
     end
-    apply_reset();
+    apply_reset(MIN_RESET_CYCLES);
     load_random_passes(1'b0);
     repeat (40) begin
       fill_operands(1, UNIFORM);
@@ -775,7 +776,7 @@ module bcu_tile_tb;
     end
 
     // straight after the last slot, then a single pass loaded
-    apply_reset();
+    apply_reset(MIN_RESET_CYCLES);
     for (int k = 0; k < COLS; k++) moduli[2][k] = random_modulus();
     load_pass(2, 1'b0);
     repeat (40) begin
