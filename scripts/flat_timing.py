@@ -210,7 +210,7 @@ def run_session(args, mode, corner, inputs):
 
 
 def read_session(folder, log, code):
-    result = {"folder": str(folder), "errors": [], "skew": [], "clock_slew": [], "paths": []}
+    result = {"folder": str(folder), "errors": [], "skew": [], "clock_slew": [], "paths": [], "budget_references": {}}
     text = log.read_text(errors="replace") if log.is_file() else ""
     if code != 0:
         errors = [line for line in text.splitlines() if line.startswith("Error")]
@@ -240,6 +240,8 @@ def read_session(folder, log, code):
             elif key == "clock_slew":
                 clock, region, slew, pin = words[1:5]
                 result["clock_slew"].append({"clock": clock, "region": region, "slew": float(slew), "pin": pin})
+            elif key == "budget_reference":
+                result["budget_references"][words[1]] = words[2]
             elif key in ("setup_path", "hold_path"):
                 region, slack, start_region, start, end = words[1:6]
                 result["paths"].append({"check": key[:-5], "region": region, "slack": float(slack),
@@ -354,6 +356,8 @@ def check(args):
         for entry in result.get("skew", []):
             rows.append(f"{mode:<6} {corner:<3} {entry['clock']:<4} skew {entry['skew']:6.1f} ps in {entry['group']:<16} "
                         f"({entry['registers']} registers, {entry['early']:.1f} to {entry['late']:.1f} ps)")
+        for clock, pin in result.get("budget_references", {}).items():
+            rows.append(f"{mode:<6} {corner:<3} {clock:<4} port budgets count from {pin}")
         if result.get("registers_unclocked"):
             rows.append(f"{mode:<6} {corner:<3} no clock reaches {count(result['registers_unclocked'], 'register')}, "
                         f"see {result['folder']}/unclocked.rpt")

@@ -63,9 +63,22 @@ close $reader
 figure unannotated_loads $loaded
 
 # constraints of the mode, with the tree built
+# The port budgets count from the mean arrival at the top's own registers, as sign-off takes them with the
+# tiles as views. The tiles' clock pins are cut while the constraints are read, since their registers are
+# nearly three quarters of the design and would move the budgets' reference register into a tile.
 stage constraints
+set tile_clock_pins {}
+foreach tile $tiles {
+  lappend tile_clock_pins [get_pins [string map {[ \\[ ] \\]} $tile]/clk]
+}
+foreach pin $tile_clock_pins { set_disable_timing $pin }
 set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) { source $sdc }
+foreach pin $tile_clock_pins { unset_disable_timing $pin }
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  if {[region_of [get_full_name $pin]] ne "top"} { error "the port budgets of $key count from a tile's register" }
+  figure budget_reference {*}[split $key ,]
+}
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
 }

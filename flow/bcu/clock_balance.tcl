@@ -1,7 +1,9 @@
 # the tree builder lays out its H-tree by wire length and balances only the tiles' branch against the
 # registers, so leaves among the staggered tables and along the die's edges come out more than 100 ps
-# apart; each branch whose sinks all arrive early is delayed towards the arrival that all but the latest
-# 2% of sinks reach, by buffers ahead of its net, as near the root as its sinks allow
+# apart; each branch whose sinks all arrive early is delayed towards the target arrival, by buffers ahead
+# of its net, as near the root as its sinks allow. The target is the arrival that all but the latest 2%
+# of sinks reach, or the latest tile's middle register if that is later, since the tiles hold most of
+# the registers and their tree cannot be shortened from the top.
 set ::balance_corner slow
 set balance_quantile 0.98
 
@@ -31,7 +33,7 @@ set tile_tree [tile_clock_tree $::env(TILE_VIEWS)/bcu_tile_slow.lib]
 set tile_insertion [expr { ([dict get $tile_tree min] + [dict get $tile_tree max]) / 2 }]
 
 # every net of the tree from the port down through buffers and clock gates, with its children and the
-# arrival at its own sinks; a tile counts at its pin's arrival plus the middle of its view's insertion
+# arrival at its own sinks; a tile counts at its pin's arrival plus the middle of its measured insertion
 set block [ord::get_db_block]
 set root [[$block findBTerm clk] getNet]
 set order {}
@@ -83,6 +85,18 @@ dict for {net values} $sinks {
 }
 set arrivals [lsort -real $arrivals]
 set target [lindex $arrivals [expr { int($balance_quantile * [llength $arrivals]) }]]
+set latest_tile ""
+dict for {net values} $tiles {
+  foreach tile $values {
+    set arrival [lindex $tile 1]
+    if { $latest_tile eq "" || $arrival > $latest_tile } {
+      set latest_tile $arrival
+    }
+  }
+}
+if { $latest_tile ne "" && $latest_tile > $target } {
+  set target $latest_tile
+}
 
 # the delay that each net's whole subtree can take, from the leaves up
 set need [dict create]
@@ -165,5 +179,5 @@ foreach net $order {
     }
   }
 }
-utl::info FLW 953 [format "clock arrival %.1f to %.1f ps at the slow corner, target %.1f ps, %d delay buffers" \
-  [lindex $arrivals 0] [lindex $arrivals end] $target $buffers]
+utl::info FLW 953 [format "clock arrival %.1f to %.1f ps at the slow corner, latest tile %.1f ps, target %.1f ps, %d delay buffers" \
+  [lindex $arrivals 0] [lindex $arrivals end] $latest_tile $target $buffers]
