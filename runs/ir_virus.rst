@@ -41,3 +41,33 @@ figure (their Liberty clock-pin energy, 47 mW, and the added estimates), which i
 pins of repair cells had no net in the placed database and were joined for the analysis only.
 
 Maps: ir/tile_vdd_before.png, ir/tile_vss_before.png, ir/top_vdd_before.png, ir/top_vss_before.png.
+
+Routed top
+==========
+
+The same analysis on the rebuilt routed top (RTL 31b6a1c, flow 7c50eb3, its final database and SPEF), with
+its netlist simulated through the virus run of commit 7702349's bench, ``make ir-virus-top`` with IR_TOP_DB
+and IR_TOP_SPEF pointed at that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and database
+     - power at virus activity
+     - VDD drop
+     - VSS drop
+   * - tile, routed (same database as above)
+     - 20.9 mW
+     - 2.70 mV (0.386%)
+     - 2.69 mV (0.384%)
+   * - top, routed, tiles at routed power
+     - 309.8 mW (83.6 mW from Liberty, 226.2 mW added to the macros)
+     - 13.73 mV, 16.43 mV with the tile (2.348%)
+     - 15.41 mV, 18.10 mV with the tile (2.586%)
+
+Both rails pass the 3% limit. The drop is spread evenly over the tile column, worst at the supply pins of
+tile 6 (VDD) and tile 1 (VSS), as on the placed top, and the SRAM columns and the input and output bands stay
+below half of it. The tile's worst VDD point is again a buffer of its register tree. No IR fix has been made
+on either level, so there are no after maps yet. The figure now rests on the tile's M6 pins being fed from
+the top's M7 to M9 straps above the column, which is where a fix would go. Maps: ir/top_vdd_routed_r1.png,
+ir/top_vss_routed_r1.png.
