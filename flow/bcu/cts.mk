@@ -13,5 +13,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
-# hold is repaired 10 ps past zero for what routing adds at the fast corner
-export HOLD_SLACK_MARGIN = 10
+# hold is repaired 20 ps past zero at both corners, after the tree and again after global routing.
+# Extraction takes up to 45 ps from single endpoints against the global route's estimate, since the
+# register tree's long clock wires come out faster than the gated branches and some SRAM clock pins.
+export HOLD_SLACK_MARGIN = 20

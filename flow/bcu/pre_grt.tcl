@@ -5,3 +5,8 @@
 # in every mode, and sign-off times each mode with it held.
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
+
+# the stock repair of slew and load after global routing reads its margin here, so that it holds for this
+# stage alone. Extraction reads slews up to half again as high as the global route's estimate on long
+# nets, and their far pins read highest at FF, where a 133-pin net rose from 224 to 341 ps.
+set ::env(SLEW_MARGIN) 30
