@@ -207,26 +207,44 @@ eco_report "placement estimates"
 repair_design -slew_margin 5 -verbose
 eco_report "after slew repair, placement estimates"
 
-# legalise: cells that are neither new nor resized stay where they are
-set moving 0
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] ne "PLACED" } {
-    continue
+# legalise: cells that are neither new nor resized stay where they are. The moving cells keep a site
+# free on each side, since a new cell abutting a routed one left the latter's pin without an access point
+# (DRT-1231 on u_config.s_log[1]/SE in two runs on the rebuilt top)
+proc legalise { block moving } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if { [changed $start $inst master] } {
-    incr moving
-  } else {
-    $inst setPlacementStatus LOCKED
-  }
-}
-utl::info FLW 964 "$moving new or resized cells to legalise"
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $start [$inst getName]] } {
+  set_placement_padding -instances [lmap inst [dict values $moving] { sta::find_instance [$inst getName] }] -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 }
-check_placement -verbose
+# the cell and those beside it in its row, within 2 um
+proc row_neighbours { block inst } {
+  set box [$inst getBBox]
+  set found {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box yMin] == [$box yMin] && [$other_box xMax] >= [$box xMin] - 2000 && [$other_box xMin] <= [$box xMax] + 2000 } {
+      lappend found $other
+    }
+  }
+  return $found
+}
+set moving [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [changed $start $inst master] } {
+    dict set moving [$inst getName] $inst
+  }
+}
+utl::info FLW 964 "[dict size $moving] new or resized cells to legalise"
+legalise $block $moving
 
 # every net on a pin of a new, resized, moved or reconnected cell loses its wires, and so does every other
 # net of each cell that such a net reaches: a pin whose neighbours keep their wires can be left without an
@@ -346,8 +364,16 @@ while { 1 } {
   if { $inst eq "NULL" } {
     error "$message (no cell $name)"
   }
-  foreach pin [$inst getITerms] {
-    clear_net [$pin getNet]
+  # the cell moves to a site with room on both sides, and every net of its old and new neighbours is
+  # routed again
+  set neighbours [row_neighbours $block $inst]
+  legalise $block [dict create [$inst getName] $inst]
+  lassign [$inst getLocation] x y
+  utl::info FLW 973 [format "%s at (%.3f, %.3f) after legalising it with room on both sides" $name [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+  foreach other [concat $neighbours [row_neighbours $block $inst]] {
+    foreach pin [$other getITerms] {
+      clear_net [$pin getNet]
+    }
   }
   utl::warn FLW 969 "routing attempt $attempt: $message; [clear_wires] more wires removed around $name"
 }
