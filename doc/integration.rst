@@ -61,9 +61,14 @@ Every signal pin of both levels is on M4, on the layer's tracks, and reaches the
      - position
    * - ``bcu``
      - west
-     - in_data, in_valid, in_last, in_ready, error, rst_n, clk, scan_enable, test_mode, scan_in
-     - 152
+     - in_data, in_valid, in_last, in_ready, error, rst_n, clk, scan_enable, test_mode
+     - 136
      - centred on the die's mid-height, 0.192 um apart, in_data[127] northmost
+   * - ``bcu``
+     - west
+     - scan_in
+     - 16
+     - scan_in[2t] and scan_in[2t + 1] level with the centre of tile t, 0.192 um apart
    * - ``bcu``
      - west
      - tck, tms, tdi, trst_n, tdo

@@ -490,6 +490,10 @@ Its width follows from the bands, from west to east:
   their pins facing the stack,
 * the output pins at mid-height on the east edge.
 
+The scan inputs are the exception on the west edge. Chains 2t and 2t + 1 begin in tile t, so scan_in[2t]
+and scan_in[2t + 1] sit level with tile t, which keeps their wires within the 375 ps input budget of func
+mode.
+
 The macros and the stack take about 196 um, and the logic, the channel, halos and margins the rest of about
 330 um. Signals route up to M7. The floorplan script finds the macros and tiles by query and places them from
 these rules, and a check in CI holds the placed design to them.

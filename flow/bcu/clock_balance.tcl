@@ -1,11 +1,11 @@
 # the tree builder lays out its H-tree by wire length and balances only the tiles' branch against the
 # registers, so leaves among the staggered tables and along the die's edges come out more than 100 ps
 # apart; each branch whose sinks all arrive early is delayed towards the target arrival, by buffers ahead
-# of its net, as near the root as its sinks allow. The target is the arrival that all but the latest 2%
-# of sinks reach, or the latest tile's middle register if that is later, since the tiles hold most of
-# the registers and their tree cannot be shortened from the top.
+# of its net, as near the root as its sinks allow. The target is the latest sink, or the latest tile's
+# middle register if that is later, since the tiles hold most of the registers and their tree cannot be
+# shortened from the top. With the arrival that 98% of sinks reach as the target, the 80 sinks beyond it
+# (table 7's collar in the die's far corner) set the flat skew at 114 ps.
 set ::balance_corner slow
-set balance_quantile 0.98
 
 # one BUFx12 driving the next, at the slow corner
 set balance_step 24.0
@@ -84,7 +84,7 @@ dict for {net values} $sinks {
   lappend arrivals {*}$values
 }
 set arrivals [lsort -real $arrivals]
-set target [lindex $arrivals [expr { int($balance_quantile * [llength $arrivals]) }]]
+set target [lindex $arrivals end]
 set latest_tile ""
 dict for {net values} $tiles {
   foreach tile $values {

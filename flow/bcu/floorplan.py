@@ -216,11 +216,11 @@ def place(design, out_path):
         gap = odb.dbBlockage_create(block, box.xMax(), box.yMin(), box.xMax() + int(TABLE_GAP * dbu), box.yMax())
         gap.setSoft()
 
-    # pins: stream input, clock, reset and scan in at mid-height on the west edge, the TAP south of them,
-    # stream output and scan out at mid-height on the east edge
+    # pins: stream input, clock and reset at mid-height on the west edge, the TAP south of them, stream output
+    # and scan out at mid-height on the east edge
     middle = bands["middle"]
     west = ports(block, r"in_data\[\d+\]") + ["in_valid", "in_last", "in_ready", "error", "rst_n", "clk",
-                                              "scan_enable", "test_mode"] + ports(block, r"scan_in\[\d+\]")
+                                              "scan_enable", "test_mode"]
     tap = ["tck", "tms", "tdi", "trst_n", "tdo"]
     east = ports(block, r"out_data\[\d+\]") + ["out_valid", "out_last", "out_ready"] + ports(block, r"scan_out\[\d+\]")
     west_span = len(west) * PIN_PITCH
@@ -228,7 +228,16 @@ def place(design, out_path):
     place_pins(design, block, tap, 0.0, middle - west_span / 2 - TAP_GAP, dbu)
     place_pins(design, block, east, width, middle, dbu)
 
-    placed = set(west + tap + east)
+    # chains 2t and 2t + 1 begin in tile t, so their scan inputs sit on the west edge level with it; from
+    # mid-height the wire to the outer tiles took 250 ps of the 375 ps that func mode leaves a port
+    scan_ins = []
+    for index, tile in enumerate(macros["tiles"]):
+        box = tile.getBBox()
+        names = [f"scan_in[{2 * index}]", f"scan_in[{2 * index + 1}]"]
+        place_pins(design, block, names, 0.0, (box.yMin() + box.yMax()) / 2 / dbu, dbu)
+        scan_ins += names
+
+    placed = set(west + tap + east + scan_ins)
     missing = [bterm.getName() for bterm in block.getBTerms()
                if bterm.getSigType() not in ("POWER", "GROUND") and bterm.getName() not in placed]
     if missing:
