@@ -339,7 +339,8 @@ reset alone clears and leaves running is given in the interface manual.
 rst_n must be low for at least 8 clk cycles with clk running. The contributions, taken in series as a bound,
 are:
 
-* 3 cycles for the fall to pass the synchroniser, as the first edge can miss it,
+* 3 cycles of margin on the fall, which clears the synchroniser at once and reaches the core's registers at
+  the next edge,
 * 1 cycle for the core's registers to take the reset,
 * 1 cycle for the tile's port register on rst_n, which delays the reset of every tile by one cycle,
 * 2 cycles for the core's request synchroniser of the BIST handshake, which has no reset, to hold the present
