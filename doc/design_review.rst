@@ -139,3 +139,56 @@ A second reading of the specification found five more cases.
      - A malformed table or configuration packet could not be undone after its first writes.
      - Both are staged in a free reorder bank and written only after every check has passed.
      - test=bad_packets
+
+The whole sign-off run of the first routed top and the project's own checks on it left nine classes of
+fault. Each is traced to its cause in runs/closure.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 38 20
+
+   * - 
+     - fault
+     - what the design does now
+     - covered by
+   * - C1
+     - in_valid enabled the parser's 128 beat-data flops after its 375 ps budget (setup -15.8 ps), and flat
+       timing read -66.3 ps there.
+     - The stream inputs are registered at the port with a three-beat buffer behind, and flat timing counts
+       port budgets from the top's own registers as sign-off does.
+     - whole sign-off run of the second rebuild, make flat-timing, test=reconfig, test=resets
+   * - C2
+     - Flat clock skew was 124.7 ps against 100 ps.
+     - The tile's slow view is timed with its wires, and the top's tree is balanced to the tiles' latency
+       measured on their netlist and SPEF and to the latest sink.
+     - make flat-timing and make checks on the second rebuild
+   * - C3
+     - Hold was missed by 15.1 ps at FF on SRAM write data and scan inputs.
+     - Hold is repaired 20 ps past zero after the tree and after global routing at both corners.
+     - whole sign-off run of the second rebuild
+   * - C4
+     - 8 pins at SS and 51 at FF were over the 320 ps slew limit.
+     - Slew is repaired after global routing with a 30% margin.
+     - whole sign-off run of the second rebuild
+   * - C5
+     - The rtl check paired the scaler's tag registers wrongly (228 registers).
+     - The tags are packed vectors.
+     - whole sign-off run of the second rebuild
+   * - C6
+     - A core reset just after the BIST acknowledge could let the TAP record a mix of two results.
+     - A refusal changes only the rejected bit, and the TAP shows fail and the map as 0 beside it.
+     - test=resets (85 reset positions)
+   * - C7
+     - The top's IR drop at 1.25 times virus power had been measured only on a placed top.
+     - Measured on the first rebuild's routed database, 2.586% VSS with the tile's drop against 3%. No fix.
+     - runs/ir_virus.rst
+   * - C8
+     - The ECO stage stopped on a pin without an access point.
+     - New cells keep a free site on each side, a cell whose pin has no access point is moved, and a second
+       stop routes every net again.
+     - ECO runs on the first rebuild, runs/closure.rst
+   * - C9
+     - Three mutants survived, and the group interval below N = 2 * COLS was not specified.
+     - Each survivor is shown unobservable under the specification's stimulus, and the interval is stated
+       and checked for every N.
+     - verification section of the specification, test=short_n, test=virus by hand at N = 4 and 5

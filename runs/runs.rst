@@ -207,3 +207,80 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0 (router), 0 (deck, 427 windows)
      - 6,713 (the top's own cells)
      - top_eco.rst
+   * - clock tree trial, hold margin 20 ps (first rebuild's placement)
+     - bcu
+     - 31b6a1c
+     - global route
+     - 
+     - 
+     - +18.0 (+33.6 at SS)
+     - 0
+     - 
+     - 
+     - closure.rst
+   * - clock tree trial, tree balanced to the tiles' measured latency (first rebuild's placement)
+     - bcu
+     - 31b6a1c
+     - clock tree
+     - -61.6
+     - 
+     - +8.2
+     - 
+     - 
+     - 
+     - closure.rst
+   * - ECO on the first rebuild, new cells padded, cell moved on DRT-1231
+     - bcu
+     - 31b6a1c
+     - routing, attempt 2 pass 1 (stopped)
+     - +9.3 (before routing)
+     - 
+     - +5.0 (before routing)
+     - 
+     - 
+     - 
+     - closure.rst
+   * - IR at 1.25 times virus power, first rebuild routed
+     - bcu
+     - 31b6a1c
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ir_virus.rst
+   * - second rebuild: clock tree, scan_in at mid-height, tree to the 98% arrival (stopped)
+     - bcu
+     - 39cf16f
+     - clock tree
+     - -47.8
+     - -568
+     - +16.2
+     - 
+     - 
+     - 
+     - closure.rst
+   * - second rebuild: clock tree, scan_in level with the tiles, tree to the latest sink
+     - bcu
+     - 39cf16f
+     - clock tree
+     - -0.3
+     - -0.5
+     - -22.3 (2 endpoints)
+     - 
+     - 
+     - 
+     - closure.rst
+   * - second rebuild: global route
+     - bcu
+     - 39cf16f
+     - global route
+     - -4.7
+     - -11.5
+     - +13.1
+     - 0
+     - 
+     - 
+     - closure.rst

@@ -1,0 +1,203 @@
+=============
+Top closure
+=============
+
+The whole sign-off run of the rebuilt top (RTL 31b6a1c, flow 7c50eb3, runs/top_eco.rst) left setup, hold,
+slew and the RTL comparison open, and the project's own checks failed on flat timing and flat clock skew.
+Each class below was traced to its cause, fixed in the RTL, the constraints or the main flow, and judged on
+the top built again from synthesis with RTL 39cf16f and the flow of this record (the second rebuild, build
+folder top). Before figures are from the first rebuild unless named.
+
+Results
+=======
+
+The second rebuild went through synthesis (39,722 cells), placement, the tree, global routing (0 overflow)
+and detailed routing (0 violations after 11,406 in the first pass, 100 minutes at nine threads beside other
+runs) to GDS. Sign-off on its final database, every check but drc and lvs
+(``signoff run signoff/bcu.toml -D top_stage=final -D top_start=routed --only ...``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first rebuild (whole run)
+     - second rebuild
+   * - setup at SS
+     - -15.8 ps, 15 endpoints (in_valid)
+     - -16.7 ps, 2 endpoints (u_tables.wdata[6] into the collars of tables 7 and 6)
+   * - hold at FF, SS, TT
+     - -15.1, -12.2 ps, 40 endpoints at FF
+     - -7.9, -6.3, -5.3 ps, 3 endpoints at FF
+   * - slew over 320 ps, SS, TT, FF
+     - 8, 4, 51 pins
+     - none (electrical passes)
+   * - rtl
+     - 228 registers paired wrongly
+     - passes
+   * - flat skew, the flow's figure at SS and FF
+     - 81.0 ps (view latency 50 ps short)
+     - 91.5 and 66.5 ps (measured tile latency)
+
+The remaining setup path is the tables' broadcast write-data register, which drives all eight collars up the
+die. The hold misses are short paths from the reorder read data and the table write data into the scaler's
+set registers. Both are the few last paths that the ECO stage is meant for.
+
+Input port timing
+=================
+
+Sign-off read setup -15.8 ps at SS on 15 endpoints, all from in_valid:
+
+::
+
+    Startpoint: in_valid (input port clocked by clk)
+    Endpoint: u_stream_in.beat_data[125]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+    slack (VIOLATED)  -0.0158
+
+in_valid was gated with in_ready into the transfer strobe, which enabled the 128 beat-data flops and the
+beat counters of the parser after the port's 375 ps input budget. in_last (+22.5 ps) and in_data[3] through
+the header decode (+41.6 ps) were close behind. The stream inputs are now registered at the port in every
+cycle, and a beat taken there enters a three-beat buffer ahead of the parser a cycle later. in_ready comes
+from a flop that reserves room for the beat of the cycle in which it falls, so each input drives only its
+own flop. The BIST hold lasts two cycles, so that a beat taken as it begins is seen as work before the idle
+check. All 16 bench runs pass, at 12.000 cycles a coefficient.
+
+The outputs (out_data, out_valid, out_last, error, in_ready) all leave from flops, with +148 ps or more at
+SS. out_ready steers the output register and its row pop in the cycle it is seen, which a valid/ready
+output needs, and had +21.9 ps at SS in the same run. It is left as it is.
+
+make flat-timing read -66.3 ps on the same path. Its data arrival and required time equalled sign-off's,
+but the port budgets count from the register nearest the mean clock arrival, and flat timing took that mean
+over all 27,553 registers, the tiles' included:
+
+::
+
+    sign-off   0.5137 ^ u_tables.table_bank[4]...macro_wdata[104]/CLK, then 0.3750 0.8887 input external delay
+    flat       564.1 clock network delay, then 375.0 939.1 input external delay
+
+The reference register became tile[7]'s product_modulus[13], 50.4 ps later. Flat timing now cuts the tiles'
+clock pins while the constraints are read, counts the budgets from the top's own registers as sign-off does,
+and stops if a reference lies in a tile. It then read -16.0 ps on the first rebuild.
+
+Flat clock skew
+===============
+
+Flat timing read 124.7 ps of skew at SS on the first rebuild, with the tiles' registers at 523 to 571 ps and
+the top's at 446 to 520 ps. The flow's own figure was 81.0 ps. The tile's slow Liberty view was the cause.
+Its session extracted the routed tile and wrote the SPEF, but never read it back, so the view was timed
+without the tile's wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile clock tree at SS
+     - earliest register (ps)
+     - latest register (ps)
+     - clk pin capacitance (fF)
+   * - slow view as used
+     - 118.4
+     - 168.6
+     - 2.32
+   * - tile netlist and SPEF
+     - 169.3
+     - 190.5
+     -
+   * - slow view written with the SPEF
+     - 165.2
+     - 212.4
+     - 12.78
+
+The typical and fast views read the SPEF and were right. The top's tree had been balanced to the short
+figure, so the tiles arrived about 50 ps late in flat timing, which is the right figure. The flow's 81.0 ps
+used the same short view for the tiles, and counts late arrivals at the SRAM clock pins too. The slow session
+now reads the SPEF (the fast and typical views come out unchanged), and the tree is balanced to the tiles'
+latency timed on their netlist and SPEF at the slew on their clock pins (FLW-0956), with the target the later
+of the arrival that 98% of sinks reach and the latest tile. At the tree on the first rebuild's placement this
+gave 64.5 ps at SS and 83.4 ps at FF in the flow's figure.
+
+The corrected slow view also raises the tile's input setup at its west pins from about 34 ps to 92 ps, so
+the top's paths into the tiles were timed optimistically at SS in every earlier top run.
+
+Hold
+====
+
+Sign-off read hold -15.1 ps at FF on 40 endpoints and -12.2 ps at SS on 6: the table collars' write-data
+registers into the SRAM write-data pins (table_bank[7] the worst) and the scaler's set registers' scan inputs
+behind clock gates. The flow repaired hold at both corners with the SRAM derate in force, and its latencies
+agreed with sign-off's. Routing took more than its 10 ps margin: endpoint by endpoint between global routing
+and the extracted SPEF, some lost 20 to 46 ps, because the register tree's long clock wires come out faster
+when extracted while the gated branches and table_bank[7]'s SRAM clock pin do not. The margin is now 20 ps
+after the tree and after global routing. On the first rebuild's placement, global routing then read hold
++18.0 ps at FF and +33.6 ps at SS (was +9.4 and +10.3), for about 2,900 more hold buffers.
+
+Slew
+====
+
+Sign-off read 8 pins over the 320 ps limit at SS, 4 at TT and 51 at FF. Every input pin carries the 320 ps
+limit at each corner. All 51 at FF were the far pins of two BUFx24 branches of about 133 loads each, where
+the fast driver's sharp edge reads higher at the far end of the same SPEF (_56300_/B: 313 ps at SS, 320 at
+TT, 341 at FF). The SS misses were the outputs of weak placement buffers (place7894/Y, 365 ps). The global
+route's estimate had none over 320 ps at either corner, and extraction read up to 1.5 times the estimate on
+these nets. The repair after global routing now works with a 30% slew margin, which took those nets to 111
+to 196 ps on the first rebuild's placement.
+
+RTL comparison
+==============
+
+Synthesis turned each of the scaler's unpacked tag arrays into one register named after element 0
+(u_scaler.tag_set[0][0..11] held tag_set[0..2][3:0]), so the rtl check paired 228 registers wrongly. The tags
+are now packed vectors, a change without function.
+
+BIST result under core reset
+============================
+
+A core reset just after the BIST acknowledge rose could let the TAP record a mix of the old result and a
+rejection, because the refusal after reset rewrote every result bit while the TAP could still see the old
+acknowledge. A refusal now sets only the rejected bit, and the TAP captures fail and the map as 0 beside it,
+so the TAP records either the whole result or a rejection. The resets run places an 8-cycle core reset in
+each of 85 clk cycles from 4 before the acknowledge to 80 after, on a run with failing macros: 18 trials
+recorded the result, 67 the rejection and none a mix (seed 1).
+
+IR drop at 1.25 times power-virus power
+=======================================
+
+Measured on the first rebuild's routed database (runs/ir_virus.rst): VDD 2.348% and VSS 2.586% with the
+tile's drop added, against 3%. The drop is spread over the tile column and is worst at the tiles' supply
+pins. No IR fix was made in this closure round.
+
+ECO stage
+=========
+
+Two ECO runs on the first rebuild stopped in detailed routing on the same pin:
+
+::
+
+    [ERROR DRT-1231] Pin u_config.s_log\[1\]$_DFF_P_/SE does not have access point
+
+Clearing the nets of that cell does not change its placement, so the pin stays without an access point. New
+and resized cells are now legalised with a free site on each side, and a pin without an access point moves
+its cell to a site with room and clears the nets of its old and new neighbours. A second such stop routes
+every net again from fresh guides.
+
+A third ECO run on the first rebuild (5 threads, make top-eco with TOP_BUILD on that build) read setup
++9.3 ps and hold +5.0 ps on the SPEF before routing and legalised 124 cells with the padding. Its first
+routing attempt still stopped on the same pin, so the padding of new cells was not the cause. The retry then
+acted as intended:
+
+::
+
+    [INFO FLW-0973] u_config.s_log\[1\]$_DFF_P_ at (50.652, 324.270) after legalising it with room on both sides
+    [WARNING FLW-0969] routing attempt 1: DRT-1231; 13 more wires removed around u_config.s_log\[1\]$_DFF_P_
+    [INFO DRT-0199]   Number of violations = 14267.
+
+The second attempt's first pass completed without a pin lacking access. The run was stopped in its second
+pass, to give the second rebuild's detailed routing the cores, so the ECO stage has still not completed a
+run to GDS. Its tile views were already the corrected ones, which the first rebuild was not balanced to, so
+its timing figures are not comparable with the sign-off run of that database.
+
+Tests
+=====
+
+The mutant survivors (top 14, top 96, tile 93) are each shown unobservable under the specification's
+stimulus in its verification section. The interface manual now states the group interval at every N below
+2 * COLS, and the virus runs at N = 4 and 5 check it and pass. They run by hand, since the bench list holds
+its maximum of twelve runs. N = 4 and 5 were added to short_n.

@@ -9,16 +9,17 @@ columns with a shared Barrett reducer. It is built in ASAP7 at 1.2 GHz with Open
 ![bcu routed, eight tiles in one column](runs/pictures/bcu_routed.png)
 
 The design is not signed off. The tile `bcu_tile` is routed to GDS and passes a whole sign-off run
-(SIGNOFF PASS, runs/tile_route.rst). The top `bcu` was rebuilt from synthesis with every register bit kept a
-flop of its own, routed to GDS (0 routing violations) and run through `signoff run` whole on its routed
-database (runs/top_eco.rst). It misses setup by 15.8 ps (input port in_valid) and hold by 15.1 ps (SRAM
-write data), has 8 pins over the slew limit at SS, and the RTL comparison still pairs the scaler's tag
-registers wrongly. The run printed SIGNOFF FAIL: rtl, slack and electrical open, and two pending rows that
-no longer covered a miss (clocks, record), since removed. DRC, LVS, clocks, IR, gate simulation and the rest
-pass. The ECO stage that should mend the timing and slew misses on the routed database (`make top-eco`) has
-not completed a run: on the rebuilt top it closed setup (+13.1 ps) and hold (+5.0 ps) on the SPEF before
-routing, and its routing stopped on a pin without an access point (runs/top_eco.rst). Open items stand in
-signoff/pending. The RTL is frozen at commit 31b6a1c (doc/spec.rst).
+(SIGNOFF PASS, runs/tile_route.rst). The top `bcu` was rebuilt from synthesis a second time after a closure
+round (runs/closure.rst): the stream inputs registered at the port, the scaler's tags as packed vectors, a
+BIST refusal that changes only the rejected bit, the tile's slow view timed with its wires, the tree balanced
+to the tiles' measured latency, the scan inputs placed level with their tiles, and hold and slew repaired
+with margins for extraction. Routed to GDS with 0 routing violations and run through sign-off without drc
+and lvs, it passes rtl, electrical (no pin over the slew limit), clocks, IR, gate simulation and the rest,
+and misses setup by 16.7 ps on 2 endpoints and hold by 7.9 ps on 3. The ECO stage meant for these last
+paths (`make top-eco`) has not completed a run: its retry after a pin without an access point now works,
+and its test run was stopped to give the rebuild the cores. DRC was not run on the second rebuild. Open
+items stand in signoff/pending. The RTL changes after the freeze (31b6a1c) are listed with their reasons in
+doc/spec.rst.
 
 ## Targets and results
 
@@ -27,21 +28,21 @@ own, on the routed tile; top figures are from the flow as named.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| throughput, ModUp N = 12 | 12 cycles a coefficient | 12.000, between the same beat of two groups | top bench workload (31b6a1c) |
-| throughput, N = 2 * COLS | 2 * COLS cycles a coefficient | 192 cycles a group at N = 6 (was 196) | top bench virus, passes (31b6a1c) |
+| throughput, ModUp N = 12 | 12 cycles a coefficient | 12.000, between the same beat of two groups | top bench workload (39cf16f RTL, 0228433 bench) |
+| throughput, N below 2 * COLS and equal to it | the group interval of the interface manual | 192 cycles a group at N = 6; N = 1 to 5 as stated, checked in short_n and by hand in virus at N = 4 and 5 | top bench (0228433) |
 | tile first output, N = 12 | at most 27 + COLS = 30 cycles | 24 cycles | tile bench workload (cb8ace9) |
 | setup at 1.2 GHz, tile | closed in every mode | +22.7 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
 | hold, tile | closed at SS and FF | +6.9 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
-| setup at 1.2 GHz, top | closed in every mode | -15.8 ps routed, 15 endpoints (in_valid into the input stage); shift meets; -66.3 ps in flat timing | signoff run and make flat-timing, runs/top_eco.rst (31b6a1c, flow 7c50eb3) |
-| hold, top | closed at SS and FF | -15.1 ps routed at FF, 40 endpoints; -12.2 ps at SS (collar write data into the SRAMs and the next scan input) | signoff run, runs/top_eco.rst (31b6a1c, flow 7c50eb3) |
-| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.44%; with the placed top's estimate 2.65% (VSS). At workload power (sign-off): routed top 1.53% (10.7 mV, limit 1.9%), tile 0.35% (limit 0.5%) | runs/ir_virus.rst, runs/top_eco.rst (31b6a1c, flow 7c50eb3) |
+| setup at 1.2 GHz, top | closed in every mode | -16.7 ps routed at SS, 2 endpoints (the tables' broadcast write data into tables 7 and 6); shift meets | signoff run without drc and lvs, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
+| hold, top | closed at SS and FF | -7.9 ps routed at FF, 3 endpoints; -6.3 ps at SS, -5.3 ps at TT (short paths into the scaler's set registers) | signoff run without drc and lvs, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
+| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; first rebuild's routed top with the tile 2.348% VDD, 2.586% VSS | runs/ir_virus.rst (31b6a1c, flow 7c50eb3) |
 | clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed); top 84.5 ps (sign-off, tiles as their views); flat with each tile's SPEF 124.7 ps at SS, 84.5 ps at FF | runs/tile_route.rst, runs/top_eco.rst, make flat-timing |
 | SLVT share | at most 25% of cells | tile 0.4% (routed), top 9.9% (routed) | runs/tile_route.rst, runs/top_eco.rst |
-| cells | tile 26,000, top 16,000 (planned) | tile 29,287, top 37,625 at synthesis (45,557 routed) | runs/first_synthesis.rst, runs/top_eco.rst |
-| memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and the routed top | signoff gatesim, runs/top_eco.rst |
-| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,721 to 1,723 flops through the tiles; both on the routed final netlists | make scan-sim-tile, scan-sim-top |
-| reset | no control output unknown after reset (Icarus) | pass at both levels | make xcheck |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | tile 100/100%, 100/95%; top 99.9/99.05%, 96.7/95% | signoff --only coverage,mutants (31b6a1c) |
+| cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,722 at synthesis (52,107 routed) | runs/first_synthesis.rst, runs/closure.rst |
+| memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and the second rebuild of the top; LVS passes | signoff gatesim and lvs, runs/closure.rst |
+| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops); both on the routed final netlists | make scan-sim-tile; scan-sim-top on the second rebuild's final netlist (39cf16f RTL, flow cac7ff8) |
+| reset | no control output unknown after reset (Icarus) | pass at both levels | make xcheck (0228433) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | tile 100/100%, 100/95%; top 99.7/97.9%, 96.7/95% | signoff --only coverage,mutants (0228433) |
 
 ## Layout of the repository
 
