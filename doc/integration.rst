@@ -332,7 +332,7 @@ Scan
    * - shift
      - scan_enable and test_mode at 1, clk at up to 100 MHz, rising edge
    * - chain length, routed top
-     - 1,721 to 1,723 flops, each through two chains of one tile (runs/top_eco.rst)
+     - 1,754 to 1,756 flops, each through two chains of one tile (second rebuild, runs/closure.rst)
    * - chain length, tile
      - 621 or 622 flops in each of its four chains
    * - not on a chain
@@ -342,7 +342,7 @@ Scan
 
 The order of the chains through the tiles and the polarity at scan_out are given in the interface manual
 (Scan chains). A shift through every chain was simulated on the final netlists of the routed tile and the
-routed top (make scan-sim-tile and scan-sim-top, runs/top_eco.rst for the top).
+routed top (make scan-sim-tile and scan-sim-top, the second rebuild for the top).
 
 Hand-off views
 ==============

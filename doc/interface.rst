@@ -552,9 +552,8 @@ t holds T0 to T3 flops and chain c holds the top's share Fc, so the lengths are:
 * L(2t + 1) = T2 + T3 + F(2t + 1).
 
 The lengths are given by the build, and ``make scan-sim-top`` prints the length and polarity of each chain
-of the final netlist. The figures below are those of the scan-inserted netlist at commit 2ae2171, before the
-top was rebuilt with every register bit kept, and are not those of the present netlist. There the tile's
-chains held 621, 621, 621 and 622 flops (2,485 a tile) and the top held 7,038 scan flops:
+of the final netlist. On the second rebuild's final netlist (RTL 39cf16f) the tile's chains hold 621, 621,
+621 and 622 flops (2,485 a tile) and the top holds 8,198 scan flops of its own:
 
 .. list-table::
    :header-rows: 1
@@ -566,84 +565,84 @@ chains held 621, 621, 621 and 622 flops (2,485 a tile) and the top held 7,038 sc
      - at scan_out
    * - 0
      - 0 and 1 of tile 0
-     - 439
-     - 1,681
-     - complemented
+     - 512
+     - 1,754
+     - true
    * - 1
      - 2 and 3 of tile 0
-     - 440
-     - 1,683
+     - 512
+     - 1,755
      - complemented
    * - 2
      - 0 and 1 of tile 1
-     - 440
-     - 1,682
-     - true
+     - 513
+     - 1,755
+     - complemented
    * - 3
      - 2 and 3 of tile 1
-     - 440
-     - 1,683
+     - 512
+     - 1,755
      - complemented
    * - 4
      - 0 and 1 of tile 2
-     - 440
-     - 1,682
+     - 512
+     - 1,754
      - true
    * - 5
      - 2 and 3 of tile 2
-     - 440
-     - 1,683
-     - complemented
+     - 513
+     - 1,756
+     - true
    * - 6
      - 0 and 1 of tile 3
-     - 440
-     - 1,682
+     - 512
+     - 1,754
      - true
    * - 7
      - 2 and 3 of tile 3
-     - 440
-     - 1,683
-     - complemented
+     - 513
+     - 1,756
+     - true
    * - 8
      - 0 and 1 of tile 4
-     - 439
-     - 1,681
-     - complemented
+     - 512
+     - 1,754
+     - true
    * - 9
      - 2 and 3 of tile 4
-     - 440
-     - 1,683
+     - 512
+     - 1,755
      - complemented
    * - 10
      - 0 and 1 of tile 5
-     - 440
-     - 1,682
-     - true
+     - 513
+     - 1,755
+     - complemented
    * - 11
      - 2 and 3 of tile 5
-     - 440
-     - 1,683
+     - 512
+     - 1,755
      - complemented
    * - 12
      - 0 and 1 of tile 6
-     - 440
-     - 1,682
+     - 512
+     - 1,754
      - true
    * - 13
      - 2 and 3 of tile 6
-     - 440
-     - 1,683
-     - complemented
+     - 513
+     - 1,756
+     - true
    * - 14
      - 0 and 1 of tile 7
-     - 440
-     - 1,682
+     - 512
+     - 1,754
      - true
    * - 15
      - 2 and 3 of tile 7
-     - 440
-     - 1,683
-     - complemented
+     - 513
+     - 1,756
+     - true
 
 Every rising edge of clk with scan_enable high moves each chain on by one flop. A bit at scan_in is taken by
 the chain's first flop, which is tile t's first flop on scan_in[0] or scan_in[2], and reaches scan_out after

@@ -284,3 +284,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - closure.rst
+   * - second rebuild: detailed route, sign-off without drc (lvs in a run of its own)
+     - bcu
+     - 39cf16f
+     - GDS, slack open, electrical, rtl, clocks, ir, lvs pass
+     - -16.7
+     - -26.2
+     - -7.9
+     - 0
+     - 0 (router); deck not run
+     - 
+     - closure.rst
