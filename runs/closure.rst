@@ -38,6 +38,20 @@ runs) to GDS. Sign-off on its final database, every check but drc and lvs
      - 81.0 ps (view latency 50 ps short)
      - 91.5 and 66.5 ps (measured tile latency)
 
+make flat-timing on the same outputs, with each tile's netlist and SPEF:
+
+::
+
+    mode   corner  setup WNS        TNS  hold WNS       TNS skew flat  tile max clock slew
+    func   SS          -45.9      -87.0      -6.3     -12.5      85.8      21.1      160.3
+    func   FF          171.6        0.0      -7.9     -11.7      67.4      13.1      151.7
+
+The flat skew passes the 100 ps target at both corners (was 124.7 ps). Flat setup finds one path that the
+tile views hide: u_sequencer.west_first drives tile 0's slice[0].first through a BUFx2 whose long wire
+reaches the tile's pin with 340 ps of slew, and the tile's two HB4 hold cells on that input then take 314 ps
+(-45.9 ps). The slow view times that input at a sharper edge. It needs a stronger driver at the top, and the
+tile's input hold cells make that input sensitive to slew.
+
 The remaining setup path is the tables' broadcast write-data register, which drives all eight collars up the
 die. The hold misses are short paths from the reorder read data and the table write data into the scaler's
 set registers. Both are the few last paths that the ECO stage is meant for.
