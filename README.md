@@ -33,11 +33,11 @@ own, on the routed tile; top figures are from the flow as named.
 | tile first output, N = 12 | at most 27 + COLS = 30 cycles | 24 cycles | tile bench workload (cb8ace9) |
 | setup at 1.2 GHz, tile | closed in every mode | +22.7 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
 | hold, tile | closed at SS and FF | +6.9 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
-| setup at 1.2 GHz, top | closed in every mode | -16.7 ps routed at SS, 2 endpoints (the tables' broadcast write data into tables 7 and 6); shift meets | signoff run without drc and lvs, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
+| setup at 1.2 GHz, top | closed in every mode | -16.7 ps routed at SS, 2 endpoints (the tables' broadcast write data into tables 7 and 6); shift meets; flat timing -45.9 ps on one input of tile 0 that the views hide | signoff run without drc and lvs, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
 | hold, top | closed at SS and FF | -7.9 ps routed at FF, 3 endpoints; -6.3 ps at SS, -5.3 ps at TT (short paths into the scaler's set registers) | signoff run without drc and lvs, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
 | static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; first rebuild's routed top with the tile 2.348% VDD, 2.586% VSS | runs/ir_virus.rst (31b6a1c, flow 7c50eb3) |
-| clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed); top 84.5 ps (sign-off, tiles as their views); flat with each tile's SPEF 124.7 ps at SS, 84.5 ps at FF | runs/tile_route.rst, runs/top_eco.rst, make flat-timing |
-| SLVT share | at most 25% of cells | tile 0.4% (routed), top 9.9% (routed) | runs/tile_route.rst, runs/top_eco.rst |
+| clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed, 21.1 ps flat); top flat with each tile's SPEF 85.8 ps at SS, 67.4 ps at FF | runs/tile_route.rst; make flat-timing on the second rebuild, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
+| SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.3% (routed, the flow's count) | runs/tile_route.rst; build/top/final/summary.txt of the second rebuild |
 | cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,722 at synthesis (52,107 routed) | runs/first_synthesis.rst, runs/closure.rst |
 | memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and the second rebuild of the top; LVS passes | signoff gatesim and lvs, runs/closure.rst |
 | scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops); both on the routed final netlists | make scan-sim-tile; scan-sim-top on the second rebuild's final netlist (39cf16f RTL, flow cac7ff8) |
@@ -70,7 +70,7 @@ Verilog, KLayout and Python 3.11.
                         # placement, early sign-off at both levels and the floorplan check
     make tile-final     # bcu_tile to GDS; make tile-views writes its LEF, Liberty, netlist and SPEF
     make top-final      # bcu to GDS with the routed tile's views; make top-image draws it
-    make top-eco        # the ECO stage on the routed top: timing, clock pins, slew (not yet run through)
+    make top-eco        # the ECO stage on the routed top: timing, clock pins, slew (no complete run yet)
     make signoff        # both levels from a clean checkout, each sign-off run and the project's own checks:
                         # scan shift simulation, four-state reset check, flat timing, level targets, IR maps
 
