@@ -38,6 +38,22 @@ runs) to GDS. Sign-off on its final database, every check but drc and lvs
      - 81.0 ps (view latency 50 ps short)
      - 91.5 and 66.5 ps (measured tile latency)
 
+The run ended:
+
+::
+
+    PASS  routing      6 of 6 items passed, 2932 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL bcu (not signed off): 24 passed; failed: electrical; open: slack; not applicable: antenna,
+      rebuilt, faults; not run: coverage, mutants, drc, lvs, record
+
+electrical passed every item of the design and failed only on its pending row, which no longer covered a
+miss and is removed. LVS passed in a run of its own (7 of 7 items, 957 s). Coverage and mutants passed on the
+same RTL and bench (lines 99.7%, branches 97.9%, mutants 96.7% and 95.0%). The DRC deck was not run. make
+level-targets passes: SLVT 7.3% at the top and 0.4% in the tile, skew 85.0 ps at the top, 21.0 ps in the
+tile and 85.8 ps flat.
+
 make flat-timing on the same outputs, with each tile's netlist and SPEF:
 
 ::

@@ -42,6 +42,7 @@ own, on the routed tile; top figures are from the flow as named.
 | memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and the second rebuild of the top; LVS passes | signoff gatesim and lvs, runs/closure.rst |
 | scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops); both on the routed final netlists | make scan-sim-tile; scan-sim-top on the second rebuild's final netlist (39cf16f RTL, flow cac7ff8) |
 | reset | no control output unknown after reset (Icarus) | pass at both levels | make xcheck (0228433) |
+| level targets | SLVT, skew per level and flat | pass: SLVT 7.3% and 0.4%, skew 85.0, 21.0 and 85.8 ps flat | make level-targets on the second rebuild |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | tile 100/100%, 100/95%; top 99.7/97.9%, 96.7/95% | signoff --only coverage,mutants (0228433) |
 
 ## Layout of the repository
