@@ -14,8 +14,9 @@ round (runs/closure.rst): the stream inputs registered at the port, the scaler's
 BIST refusal that changes only the rejected bit, the tile's slow view timed with its wires, the tree balanced
 to the tiles' measured latency, the scan inputs placed level with their tiles, and hold and slew repaired
 with margins for extraction. Routed to GDS with 0 routing violations and run through sign-off without drc
-and lvs, it passes rtl, electrical (no pin over the slew limit), clocks, IR, gate simulation and the rest,
-and misses setup by 16.7 ps on 2 endpoints and hold by 7.9 ps on 3. The ECO stage meant for these last
+(LVS in a run of its own), it passes rtl, electrical (no pin over the slew limit), clocks, IR, LVS, gate
+simulation and the rest, and misses setup by 16.7 ps on 2 endpoints and hold by 7.9 ps on 3. Flat timing
+reads 85.8 ps of skew (target 100 ps) and one further setup miss of 45.9 ps on an input of tile 0. The ECO stage meant for these last
 paths (`make top-eco`) has not completed a run: its retry after a pin without an access point now works,
 and its test run was stopped to give the rebuild the cores. DRC was not run on the second rebuild. Open
 items stand in signoff/pending. The RTL changes after the freeze (31b6a1c) are listed with their reasons in
