@@ -226,11 +226,13 @@ $(TOP_BUILD)/final/summary.txt: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/report_stag
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco
 # margins in ps against what the extraction of the new wires takes back; clock pin slew at SS that leaves
 # the typical corner under sign-off's 60 ps (79 ps at SS read 60.9 ps at TT in the first whole run)
+# ECO_TILE_PIN_SLEW: the slew limit set on the design, which reaches the tiles' input pins (their view has
+# none); the library gives every other pin the same 320 ps
 # ECO_FULL_ROUTE = 1 routes every net again from fresh guides at once, which the stage otherwise does
 # after a second pin without access point
 ECO_FULL_ROUTE ?= 0
 TOP_ECO_SETTINGS = ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-	ECO_CLOCK_PIN_SLEW=65 ECO_FULL_ROUTE=$(ECO_FULL_ROUTE)
+	ECO_CLOCK_PIN_SLEW=65 ECO_TILE_PIN_SLEW=320 ECO_FULL_ROUTE=$(ECO_FULL_ROUTE)
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco/summary.txt $(TOP_BUILD)/eco.gds

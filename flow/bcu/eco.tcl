@@ -1,5 +1,6 @@
 # ECO on the routed top, run by ORFS in the variant "eco" from the base variant's final database:
-# setup by sizing, hold by delay cells, then the clock pins over the slew target, slew and load.
+# the tiles' input pins held to the library's slew limit, setup by sizing, hold by delay cells, then the
+# clock pins over the slew target, slew and load.
 # Only new and changed cells move; the nets whose pins changed lose their wires and are routed again,
 # the rest of the routing stays. Writes 6_1_fill.odb and .sdc, from which the stock final report and GDS
 # follow.
@@ -16,6 +17,13 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# the tiles' input pins carry no slew limit in the tile's view, so the base flow left long top wires into
+# them unbuffered: 204 tile pins read over 320 ps at SS on the second rebuild, up to 630 ps behind a BUFx3
+# (200 ps of wire), and flat timing of that rebuild failed on one of them (u_sequencer.west_first into tile
+# 0, -45.9 ps, where the tile's input cells took the slew that its view does not show). The library's own
+# limit, set on the design, applies to every pin that has none, and the slew repair below meets it
+set_max_transition $::env(ECO_TILE_PIN_SLEW) [current_design]
 
 # margins in ps against what the extraction of the new wires takes back
 set setup_margin $::env(ECO_SETUP_MARGIN)
