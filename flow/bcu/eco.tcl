@@ -43,11 +43,17 @@ proc eco_report { tag } {
     $tag $setup $hold $slews $caps]
 }
 
-# clock input pins whose slew at the slow corner is over the limit, worst first
+# clock input pins of registers, SRAMs and clock gates whose slew at the slow corner is over the limit,
+# worst first. The tiles' clock pins are left out: each hangs at the end of its own delay chain, balanced
+# to the tile's latency timed at that pin's slew, and moving one to a leaf of the register tree cost 94 ps
+# of setup and 117 ps of hold in a trial on the second rebuild
 proc clock_pin_slews { limit } {
   set over {}
   foreach pin [get_pins -hierarchical *] {
     if { ![get_property $pin is_clock] || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
       continue
     }
     set slew [get_property $pin slew_max]
