@@ -20,6 +20,9 @@ bcu,timed_endpoints,56645
 bcu,wire_length_um,475183
 bcu_tile,bench_columns,3
 bcu_tile,bench_first_output_cycles,24
+bcu_tile,bench_virus_cycles,1140
+bcu_tile,bench_virus_from_ns,89.655
+bcu_tile,bench_virus_to_ns,1040.41
 bcu_tile,cell_area_um2,4197.23
 bcu_tile,core_area_um2,7243.46
 bcu_tile,die_area_um2,7639.22
