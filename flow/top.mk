@@ -106,8 +106,12 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb $(TOP_STAMPS)/image.sum
 .PHONY: top-image
 top-image: $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png
 
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/image.sum
+$(TOP_BUILD)/final.png $(TOP_BUILD)/eco.png: $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb $(TOP_STAMPS)/image.sum
 	QT_QPA_PLATFORM=offscreen $(TOP_SCRIPT_ENV) TOP_PLACED=$< TOP_IMAGE=$@ $(TOP_OPENROAD) $(TOP_CONFIG)/image.tcl
+
+# the signed-off top's picture, after the ECO
+.PHONY: top-eco-image
+top-eco-image: $(TOP_BUILD)/eco.png
 
 # static IR drop of the placed top from the bumps, with the macros at their estimated power
 $(TOP_STAMPS)/ir_early.sum: STAMP_FILES = $(addprefix $(TOP_CONFIG)/,ir_early.tcl views.tcl)
