@@ -10,12 +10,13 @@ packets, registers and resets are defined in the interface manual and the specif
 what the chip needs to place, supply, clock, constrain and test the block, the views that are handed over,
 and which of the measured figures are final.
 
-The design is not signed off. The tile passes a whole sign-off run (runs/tile_route.rst). The top was
-routed and run through sign-off whole, which left setup, hold, slew and the RTL comparison open
-(runs/top_eco.rst), and its ECO stage has not completed a run. The open items stand in signoff/pending.
-These records are of the frozen RTL (31b6a1c), and the top's changes after the freeze (specification, RTL
-freeze) have not yet been through the layout. Figures marked as estimates below rest on an abstract of the
-tile, on the typical-only SRAM models or on placement parasitics.
+The tile is signed off: it passes a whole sign-off run and the release run (runs/release.rst). The top is
+not signed off. Its second rebuild from synthesis (RTL 39cf16f, with the changes after the freeze that the
+specification lists) went through a two-round ECO on the routed database, and its whole sign-off run passes
+slack in every mode and corner but leaves 2 repeater outputs 3.5 to 4.6 ps over the 320 ps slew limit at SS
+(runs/closure.rst, signoff/pending). The figures below name the run they come from. Figures marked as
+estimates rest on the tile's Liberty model, on the typical-only SRAM models or on the specification's SRAM
+power.
 
 Outline and placement
 =====================
@@ -164,6 +165,11 @@ The chip's own grid and package are outside this budget. The measured drops are:
      - 2.38%
      - 2.65%
      - runs/ir_virus.rst
+   * - top, routed after the first ECO round (RTL 39cf16f), with the tile's drop added
+     - 1.25 times virus power, 312.0 mW at 1.0 times
+     - 2.347%
+     - 2.586%
+     - runs/closure.rst
    * - top, placed, estimated power map (estimate)
      - tiles at 15 mW, SRAMs at their estimates, top cells at activity 0.5
      - 1.585%
@@ -180,11 +186,11 @@ The chip's own grid and package are outside this budget. The measured drops are:
      - 1.53% (10.7 mV), worse rail
      - runs/top_eco.rst
 
-The drop at virus power was measured on the routed tile but only on the placed top, with placement
-parasitics and before the clock tree, so the combined 2.65% is an estimate. The routed top has been
-analysed at the power of the bench's sustained workload, which is below virus power. Its drop at virus
-power is open (signoff/pending, ir_virus_top). The top's figures also rest on the specification's SRAM
-power estimates and count each tile at the power of its own run, so they are estimates as well.
+The drop at virus power is measured on the routed tile and on the routed top of the second rebuild after
+its first ECO round, each level's netlist simulated through its own virus run, and the two drops are added
+(2.586% on VSS against 3%). The second ECO round resized 18 repeaters in place and was not measured again.
+The top's figures rest on the specification's SRAM power estimates and count each tile at the power of its
+own run, so they are estimates in that respect.
 
 Clocks and modes
 ================
@@ -218,8 +224,9 @@ both are held at 1. mbist is the memory BIST running at the full core clock (bel
 shift only. Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock, and timing is signed off
 at SS (0.63 V, 100 C) with 5% on-chip variation, hold also at FF.
 
-clk is balanced inside the block. At SS the top's registers see the clock 446 to 520 ps after the clk pin
-and the tiles' registers 523 to 571 ps after it (flat timing, runs/top_eco.rst).
+clk is balanced inside the block. At SS the top's registers and SRAMs see the clock 564 to 664 ps after the
+clk pin and the tiles' registers 583 to 655 ps after it (the flow's report after the first ECO round of the
+second rebuild, runs/closure.rst).
 
 Port budgets
 ------------
@@ -436,9 +443,8 @@ obeyed only while the unit is idle.
 What can be built now
 ---------------------
 
-The tile's views are built from the routed tile as signed off. The top's views need the database of the
-ECO stage, which no run has produced yet, so the top's set cannot be built until ``make top-eco`` completes.
-Its rules read the ECO's database and GDS and reuse the top's virus run on that netlist.
+The tile's views are built from the routed tile as signed off. The top's views are built from the database
+of the ECO stage (build/top/eco.odb, both rounds) and reuse the top's virus run on that netlist.
 
 Estimates and open figures
 ==========================
@@ -458,30 +464,22 @@ Estimates and open figures
    * - top timing and skew
      - the tile as its Liberty model, without its internal paths
      - estimate, flat timing differs (below)
-   * - top timing at SS through the tiles
-     - the tile's SS Liberty, whose session extracted the tile but did not read the result back, so its arcs
-       leave out the tile's wires (the TT and FF views include them)
-     - estimate, optimistic
    * - top IR at 1.25 times virus power
-     - the placed top of RTL 446d162 with placement parasitics
-     - estimate, routed top not measured
+     - the routed top after the first ECO round, with the tile's drop added: 2.347% VDD, 2.586% VSS
+     - met; the second round's 18 resized repeaters not measured again
    * - top setup and hold
-     - sign-off on the routed top, setup -15.8 ps at SS (in_valid into the input stage) and hold -15.1 ps at
-       FF (collar write data into the SRAMs)
-     - open (runs/top_eco.rst)
+     - sign-off after both ECO rounds: setup +2.8 ps at SS, hold +0.1 ps at SS and +4.3 ps at FF
+     - met (runs/closure.rst)
    * - top flat timing with each tile's SPEF
-     - setup -66.3 ps at SS, flat clock skew 124.7 ps at SS against 100 ps
-     - open (runs/top_eco.rst)
+     - after both ECO rounds: flat skew 93.0 ps at SS and 67.2 ps at FF (target 100 ps), hold met, setup
+       -11.4 ps at SS on one input of tile 0 that the tile's slow view does not show
+     - open (signoff/pending, runs/closure.rst)
    * - top slew
-     - 8 pins over the 320 ps limit at SS
-     - open (runs/top_eco.rst)
-   * - top RTL comparison
-     - the scaler's tag registers paired by name with the wrong stages, while the synthesised and final
-       netlists are equivalent
-     - open (runs/top_eco.rst)
+     - 2 repeater outputs over the 320 ps limit at SS (324.6 and 323.5 ps)
+     - open (signoff/pending)
    * - tile timing, IR, DRC and LVS
      - sign-off on the routed tile, setup +22.7 ps and hold +6.9 ps
-     - closed (runs/tile_route.rst)
+     - closed (runs/tile_route.rst, runs/release.rst)
 
 The ECO keeps the block's logic, pins and outline, so the pins, budgets and supply given here hold
 whatever its result.

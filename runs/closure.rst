@@ -72,6 +72,177 @@ The remaining setup path is the tables' broadcast write-data register, which dri
 die. The hold misses are short paths from the reorder read data and the table write data into the scaler's
 set registers. Both are the few last paths that the ECO stage is meant for.
 
+ECO of the second rebuild
+=========================
+
+``make top-eco`` ran in two rounds on the routed second rebuild: the first by the flow of commit b50f7bb at
+twelve threads, the second by ea9135c at eight.
+
+The first round (flow/bcu/eco.tcl, variant eco) read the base variant's SPEF at both corners:
+
+::
+
+    [INFO FLW-0960] start: setup WNS -16.7 ps, hold WNS -7.9 ps, 204 pins over their slew limit, 0 over their capacitance limit
+    [INFO RSZ-0038] Inserted 110 buffers in 99 nets.
+    [INFO RSZ-0051] Resized 5 instances: 5 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 21 hold buffers.
+    [INFO FLW-0960] after timing repair: setup WNS 5.9 ps, hold WNS 5.3 ps, 14 pins over their slew limit, 0 over their capacitance limit
+    [INFO FLW-0960] after slew repair, placement estimates: setup WNS 1.2 ps, hold WNS 8.9 ps, 0 pins over their slew limit, 0 over their capacitance limit
+    [INFO FLW-0964] 230 new or resized cells to legalise
+    [INFO FLW-0965] 3941 nets touched by the ECO or beside it, 3707 wires removed
+    [INFO DRT-0199]   Number of violations = 3971.
+    [INFO DRT-0199]   Number of violations = 391.
+    [INFO DRT-0199]   Number of violations = 254.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 10:59:12, elapsed time = 01:08:36, memory = 20087.82 (MB), peak = 23815.70 (MB)
+
+The 204 pins at the start are the tiles' input pins (see Tile input slew below). The routing needed no
+retry: no pin was left without an access point. The flow's report on the extracted result read setup +2.8 ps
+and hold +0.1 ps at SS, +4.2 ps hold at FF, in func and mbist.
+
+A trial before it had moved the tiles' five clock pins, whose slew at SS is 72 to 119 ps at the end of their
+delay chains, onto leaves of the register tree: setup fell to -94.2 ps and hold to -116.8 ps. The clock pin
+mend now leaves hardened blocks alone, since each tile's pin is balanced to its measured latency at that
+slew.
+
+Sign-off of the first round (a whole run, stopped once electrical and slack had reported) passed slack on
+all 64 items, and failed electrical on 13 repeater outputs at SS (worst wire20232/Y, 410.5 ps and 24.8 fF
+against 320 ps and 23.04 fF). Every one was an HB1xp67 that the slew repair had taken as a repeater on
+wire estimates from the placement; the routed wires were longer. The routed database of that round passed
+LVS (7 of 7, 1,055 s) in a run of its own.
+
+The second round (flow/bcu/eco_size.tcl, variant eco_size) sizes, in place and without new cells, each
+buffer or delay cell whose output reads over 290 ps at SS on the first round's SPEF (the 320 ps limit less a
+30 ps margin for the difference between the two extractions), and routes again only the nets of the sized
+cells and of their row neighbours:
+
+::
+
+    [INFO FLW-0980] start: setup WNS 2.8 ps, hold WNS 0.1 ps, 45 pins over their slew limit, 2 over their capacitance limit
+    [INFO FLW-0982] wire20232: HB1xp67_ASAP7_75t_SL at 410.5 ps, BUFx2_ASAP7_75t_SL at 145.7 ps
+    ...
+    [INFO FLW-0982] wire20175: HB1xp67_ASAP7_75t_SL at 299.4 ps, BUFx2_ASAP7_75t_SL at 106.3 ps
+    [INFO FLW-0980] after sizing: setup WNS 2.8 ps, hold WNS 0.1 ps, 3 pins over their slew limit, 0 over their capacitance limit
+    [INFO FLW-0985] 18 cells resized, 60 nets touched, 60 wires removed
+    [INFO DRT-0199]   Number of violations = 1300.
+    [INFO DRT-0199]   Number of violations = 132.
+    [INFO DRT-0199]   Number of violations = 131.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:08:52, elapsed time = 01:21:13, memory = 19752.74 (MB), peak = 22172.76 (MB)
+
+Re-routing 60 nets took 81 minutes beside other runs, since each pass of the detailed router still walks
+the whole die. The flow's report on the result is unchanged from the first round's (setup +2.8 ps, hold
++0.1 ps at SS and +4.2 ps at FF, flat skew 99.8 ps at SS in the flow's figure).
+
+The three pins left over 320 ps are tiles' input pins (tile[7] west_residue[21] 358.1 ps, cfg_addr[5]
+348.8 ps, west_residue[24] 331.5 ps), driven by cells that are not buffers; sign-off does not judge a
+hardened block's pins, and flat timing below covers the paths through them.
+
+Sign-off of the second round is the whole run ``signoff run signoff/bcu.toml -j 12 --record`` (top_stage eco,
+the database of both rounds):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 81 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 154 s
+    PASS  structure    7 of 7 items passed, 163 s
+    PASS  bench        16 of 16 items passed, 179 s
+    PASS  equiv        6 of 6 items passed, 185 s
+    PASS  coverage     3 of 3 items passed, 255 s
+    PASS  frozen       3 of 3 items passed, 444 s
+    PASS  parasitics   3 of 3 items passed, 505 s
+    FAIL  electrical   16 of 19 items passed, 507 s
+            fail slew/func/SS: 2 pins over; worst wire20220/Y 0.3246 ns (at most 0.32), wire20216/Y 0.3235 ns (at most 0.32)
+    PASS  gatesim      24 of 24 items passed, 513 s
+    PASS  slack        63 of 63 items passed, 524 s
+    PASS  crossings    10 of 10 items passed, 528 s
+    PASS  corners      14 of 14 items passed, 528 s
+    PASS  placement    4 of 4 items passed, 545 s
+    PASS  grid         7 of 7 items passed, 744 s
+    PASS  power        4 of 4 items passed, 755 s
+    PASS  mutants      2 of 2 items passed, 904 s
+    PASS  rtl          7 of 7 items passed, 908 s
+    PASS  macros       19 of 19 items passed, 916 s
+    PASS  exceptions   3 of 3 items passed, 975 s
+    PASS  clocks       24 of 24 items passed, 976 s
+    PASS  constrained  26 of 26 items passed, 976 s
+    PASS  sdc          30 of 30 items passed, 978 s
+
+The run's ir, routing, drc, lvs, levels, goals and record checks had not reported when this was written.
+
+Slack by mode and corner in that run (worst of the clk and tck groups):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func, mbist
+     - +2.8
+     - +114.1
+     - +171.8
+     - +0.1
+     - +7.4
+     - +4.3
+   * - shift
+     - +636.1
+     - +701.2
+     - +739.1
+     - +0.1
+     - +7.4
+     - +4.3
+
+electrical is open on 2 repeater outputs at SS, wire20220/Y (324.6 ps) and wire20216/Y (323.5 ps), both
+HB1xp67 cells of the first round's slew repair. Neither read over the second round's 290 ps target on the
+first round's SPEF, and both came out over the limit in sign-off's extraction after their rows' nets were
+routed again. The cause is in the first round: its slew repair may pick delay cells (HB1xp67) as repeaters,
+which the ECO's dont-use list leaves free for hold; the repair should be given buffers only. That change
+alters the first round and was not run for this record (signoff/pending).
+
+make flat-timing on the sign-off outputs of the same run, with each tile's netlist and SPEF:
+
+::
+
+    mode   corner  setup WNS        TNS  hold WNS       TNS skew flat  tile max clock slew
+    func   SS          -11.4      -11.4       2.2       0.0      93.0      21.1      162.8
+    func   FF          171.9        0.0       4.3       0.0      67.2      13.1      154.7
+    shift  SS          636.1        0.0       2.2       0.0      93.0      21.1      162.8
+    shift  FF          739.1        0.0       4.3       0.0      67.2      13.1      154.7
+
+Flat skew and hold pass. The one setup miss is the input named under Tile input slew: u_sequencer.west_first
+into tile 0's slice[0].first, now -11.4 ps (-45.9 ps before the ECO, -52.0 ps after its first round, where
+an HB1xp67 repeater drove the tile pin with 358 ps). The second round did not size this path's repeater
+(wire20192, 281 ps against its 290 ps target), and the tile's two HB4 hold cells on that input take 252 ps
+at that slew. The tile's slow view, which sign-off times, passes the path.
+
+Tile input slew
+===============
+
+The tile's Liberty view gives its input pins no slew limit, so no repair of the base flow saw the top's long
+wires into them. On the second rebuild's routed top, 204 tile input pins read over 320 ps at SS, the worst
+630 ps at tile[0]'s west_residue[6] behind a BUFx3 with 200 ps of wire:
+
+::
+
+    50.14  141.57   55.28  780.66 v place8388/Y (BUFx3_ASAP7_75t_L)
+           602.32  200.70  981.36 v tile[0].u_tile/west_residue[6] (bcu_tile)
+
+That path met timing through the view, but flat timing failed on one such input (u_sequencer.west_first into
+tile 0, -45.9 ps), where the tile's own input cells took the slew that the view leaves out. The ECO now sets
+the library's limit on the design (``set_max_transition 320 [current_design]``), which reaches every pin that
+has none, and its slew repair buffered those wires (110 buffers in 99 nets on the SPEF, 96 more on the
+placement estimates). The base flow does not yet set the limit: the SDC files are inputs of every stage, and
+the change waits for the next rebuild from synthesis, where the repairs after placement, the tree and global
+routing would meet it instead of the ECO.
+
 Input port timing
 =================
 
@@ -194,6 +365,18 @@ Measured on the first rebuild's routed database (runs/ir_virus.rst): VDD 2.348% 
 tile's drop added, against 3%. The drop is spread over the tile column and is worst at the tiles' supply
 pins. No IR fix was made in this closure round.
 
+Measured again on the first ECO round's routed database of the second rebuild (``make ir-virus-top
+IR_BUILD=build/ir_eco`` with IR_TOP_DB and IR_TOP_SPEF on that round's database and SPEF), with the tile's
+drop added:
+
+::
+
+    rail   level_mV  level_%  share_%  tile_mV  total_mV  total_% result  worst at
+    VDD       13.73    1.962    2.375     2.70     16.43    2.347   pass  tile\[6\].u_tile (219.46, 478.26)
+    VSS       15.41    2.202    2.375     2.69     18.10    2.586   pass  tile\[1\].u_tile (219.46, 121.47)
+
+The second round's database was not measured for IR at the time of this record.
+
 ECO stage
 =========
 
@@ -223,6 +406,10 @@ The second attempt's first pass completed without a pin lacking access. The run 
 pass, to give the second rebuild's detailed routing the cores, so the ECO stage has still not completed a
 run to GDS. Its tile views were already the corrected ones, which the first rebuild was not balanced to, so
 its timing figures are not comparable with the sign-off run of that database.
+
+On the second rebuild the stage completed both its rounds to GDS (ECO of the second rebuild, above): the
+first routed 3,941 nets again in 69 minutes at twelve threads with no pin left without an access point, and
+the second sized 18 repeaters and routed 60 nets again.
 
 Tests
 =====

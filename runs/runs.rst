@@ -295,3 +295,69 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0 (router); deck not run
      - 
      - closure.rst
+   * - tile: whole run with --record, then the release run
+     - bcu_tile
+     - cb8ace9
+     - GDS, SIGNOFF PASS with the release bars
+     - +22.7
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 4,197
+     - release.rst
+   * - second rebuild: ECO round 1 (tile input slew, setup, hold), whole sign-off stopped after slack and electrical
+     - bcu
+     - 39cf16f
+     - GDS; slack pass, electrical 13 repeater outputs over 320 ps at SS
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - closure.rst
+   * - second rebuild: ECO round 1, --only drc,lvs
+     - bcu
+     - 39cf16f
+     - GDS; drc and lvs pass
+     - 
+     - 
+     - 
+     - 
+     - 0 (deck, 427 windows)
+     - 
+     - closure.rst
+   * - second rebuild: ECO round 1, make flat-timing
+     - bcu
+     - 39cf16f
+     - flat timing: skew 93.0 ps SS, 67.2 ps FF; setup -52.0 into tile 0 (HB1xp67 repeater)
+     - -52.0 (flat)
+     - -112.1 (flat)
+     - +2.2 (flat, SS)
+     - 
+     - 
+     - 
+     - closure.rst
+   * - second rebuild: ECO round 1, IR at 1.25 times virus power
+     - bcu
+     - 39cf16f
+     - VDD 2.347%, VSS 2.586% with the tile
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - second rebuild: ECO round 2 (repeaters sized), whole sign-off run
+     - bcu
+     - 39cf16f
+     - GDS; slack pass, electrical 2 pins over at SS; drc, lvs, routing, ir not reported at this record
+     - +2.8
+     - 0
+     - +0.1 (SS), +4.3 (FF)
+     - 
+     - 0 (router)
+     - 
+     - closure.rst

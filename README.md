@@ -8,19 +8,15 @@ columns with a shared Barrett reducer. It is built in ASAP7 at 1.2 GHz with Open
 
 ![bcu routed, eight tiles in one column](runs/pictures/bcu_routed.png)
 
-The design is not signed off. The tile `bcu_tile` is routed to GDS and passes a whole sign-off run
-(SIGNOFF PASS, runs/tile_route.rst). The top `bcu` was rebuilt from synthesis a second time after a closure
-round (runs/closure.rst): the stream inputs registered at the port, the scaler's tags as packed vectors, a
-BIST refusal that changes only the rejected bit, the tile's slow view timed with its wires, the tree balanced
-to the tiles' measured latency, the scan inputs placed level with their tiles, and hold and slew repaired
-with margins for extraction. Routed to GDS with 0 routing violations and run through sign-off without drc
-(LVS in a run of its own), it passes rtl, electrical (no pin over the slew limit), clocks, IR, LVS, gate
-simulation and the rest, and misses setup by 16.7 ps on 2 endpoints and hold by 7.9 ps on 3. Flat timing
-reads 85.8 ps of skew (target 100 ps) and one further setup miss of 45.9 ps on an input of tile 0. The ECO stage meant for these last
-paths (`make top-eco`) has not completed a run: its retry after a pin without an access point now works,
-and its test run was stopped to give the rebuild the cores. DRC was not run on the second rebuild. Open
-items stand in signoff/pending. The RTL changes after the freeze (31b6a1c) are listed with their reasons in
-doc/spec.rst.
+The tile `bcu_tile` is signed off: routed to GDS, it passes a whole sign-off run and the release run
+(SIGNOFF PASS with the release bars, runs/release.rst). The top `bcu` is not signed off. Its second rebuild
+from synthesis (RTL 39cf16f) went through a two-round ECO on the routed database (`make top-eco`,
+runs/closure.rst): the first round buffered the long wires into the tiles' input pins, met setup and hold,
+and routed 3,941 nets again with no violation; the second sized up the first round's weakest repeaters in
+place. In the whole sign-off run of that database, slack passes in every mode and corner, and electrical is
+open on 2 repeater outputs at 324.6 and 323.5 ps against the 320 ps slew limit at SS (signoff/pending).
+The run's routing, DRC, LVS and IR checks had not reported when this was written; the first ECO round's
+database passed DRC and LVS in a run of its own. Open items stand in signoff/pending.
 
 ## Targets and results
 
@@ -34,14 +30,16 @@ own, on the routed tile; top figures are from the flow as named.
 | tile first output, N = 12 | at most 27 + COLS = 30 cycles | 24 cycles | tile bench workload (cb8ace9) |
 | setup at 1.2 GHz, tile | closed in every mode | +22.7 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
 | hold, tile | closed at SS and FF | +6.9 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
-| setup at 1.2 GHz, top | closed in every mode | -16.7 ps routed at SS, 2 endpoints (the tables' broadcast write data into tables 7 and 6); shift meets; flat timing -45.9 ps on one input of tile 0 that the views hide | signoff run without drc and lvs, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
-| hold, top | closed at SS and FF | -7.9 ps routed at FF, 3 endpoints; -6.3 ps at SS, -5.3 ps at TT (short paths into the scaler's set registers) | signoff run without drc and lvs, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
-| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; first rebuild's routed top with the tile 2.348% VDD, 2.586% VSS | runs/ir_virus.rst (31b6a1c, flow 7c50eb3) |
-| clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed, 21.1 ps flat); top flat with each tile's SPEF 85.8 ps at SS, 67.4 ps at FF | runs/tile_route.rst; make flat-timing on the second rebuild, runs/closure.rst (39cf16f RTL, flow cac7ff8) |
-| SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.3% (routed, the flow's count) | runs/tile_route.rst; build/top/final/summary.txt of the second rebuild |
-| cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,722 at synthesis (52,107 routed) | runs/first_synthesis.rst, runs/closure.rst |
-| memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and the second rebuild of the top; LVS passes | signoff gatesim and lvs, runs/closure.rst |
-| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops); both on the routed final netlists | make scan-sim-tile; scan-sim-top on the second rebuild's final netlist (39cf16f RTL, flow cac7ff8) |
+| setup at 1.2 GHz, top | closed in every mode | +2.8 ps at SS (the tables' broadcast write data into table 7's collar), +114.1 at TT, +171.8 at FF; shift +636.1 | signoff run after both ECO rounds (RTL 39cf16f, flow ea9135c), runs/closure.rst |
+| hold, top | closed at SS and FF | +0.1 ps at SS, +7.4 at TT, +4.3 at FF | signoff run after both ECO rounds (39cf16f, ea9135c), runs/closure.rst |
+| slew and load, top | 320 ps slew and the library's load limits on every pin | open: 2 repeater outputs over at SS (wire20220/Y 324.6 ps, wire20216/Y 323.5 ps), none at TT or FF | signoff run after both ECO rounds (39cf16f, ea9135c), signoff/pending |
+| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after the first ECO round with the tile 2.347% VDD, 2.586% VSS | make ir-virus-top on the first ECO round (39cf16f, flow b50f7bb), runs/closure.rst |
+| clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed, 21.1 ps flat); top flat with each tile's SPEF 93.0 ps at SS, 67.2 ps at FF | runs/tile_route.rst; make flat-timing after both ECO rounds (39cf16f, ea9135c), runs/closure.rst |
+| flat timing, top with each tile's netlist and SPEF | closed | open: setup -11.4 ps at SS on one input of tile 0 (u_sequencer.west_first, an HB1xp67 repeater's slew into the tile's hold cells); hold +2.2 ps SS, +4.3 ps FF | make flat-timing after both ECO rounds (39cf16f, ea9135c), signoff/pending |
+| SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.5% (after the ECO, the flow's count) | runs/tile_route.rst; build/top/eco/summary.txt (ea9135c) |
+| cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,722 at synthesis (52,334 after the ECO) | runs/first_synthesis.rst, runs/closure.rst |
+| memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and of the top after both ECO rounds; LVS passes on the tile and on the first ECO round's top | signoff gatesim (ea9135c) and lvs, runs/closure.rst |
+| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains through the tiles (28,078 scan flops) on the first ECO round's final netlist | make scan-sim-tile; scan-sim-top on the first ECO round (39cf16f, b50f7bb) |
 | reset | no control output unknown after reset (Icarus) | pass at both levels | make xcheck (0228433) |
 | level targets | SLVT, skew per level and flat | pass: SLVT 7.3% and 0.4%, skew 85.0, 21.0 and 85.8 ps flat | make level-targets on the second rebuild |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | tile 100/100%, 100/95%; top 99.7/97.9%, 96.7/95% | signoff --only coverage,mutants (0228433) |
@@ -72,7 +70,8 @@ Verilog, KLayout and Python 3.11.
                         # placement, early sign-off at both levels and the floorplan check
     make tile-final     # bcu_tile to GDS; make tile-views writes its LEF, Liberty, netlist and SPEF
     make top-final      # bcu to GDS with the routed tile's views; make top-image draws it
-    make top-eco        # the ECO stage on the routed top: timing, clock pins, slew (no complete run yet)
+    make top-eco        # the ECO stage on the routed top, two rounds: tile input slew, timing, clock pins
+                        # and slew; then the first round's repeaters over the limit sized in place
     make signoff        # both levels from a clean checkout, each sign-off run and the project's own checks:
                         # scan shift simulation, four-state reset check, flat timing, level targets, IR maps
 
@@ -83,5 +82,4 @@ build/ holds every generated file and is never committed.
 `make` (target `handoff`) writes the views of both levels into build/handoff/bcu_tile and build/handoff/bcu:
 the database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode and the
 power-virus activity as SAIF. doc/integration.rst lists them with the pins, supply, clocks, budgets and test
-hook-up. The top's set is made from the ECO stage's database, so only the tile's can be built until
-`make top-eco` completes a run.
+hook-up. The top's set is made from the ECO stage's database (build/top/eco.odb).
