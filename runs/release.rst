@@ -30,3 +30,26 @@ at three cores:
 
 Every other check (lock, placement, size, design, structure, grid, equiv, crossings, parasitics, corners,
 routing, power, rtl, constrained, bench, clocks, exceptions, sdc, coverage) passed in the same run.
+
+bcu
+===
+
+The top is not released: its whole sign-off run after both ECO rounds leaves electrical open (2 repeater
+outputs over the slew limit at SS, signoff/pending), so the release run, in which an open item fails, was
+not run for it. Its record and figures are in runs/closure.rst.
+
+Hand-off views of the top
+-------------------------
+
+``make handoff-top IR_BUILD=build/ir_eco2`` (flow ea9135c) built the top's set from build/top/eco.odb, the
+database that its sign-off judged, with the virus activity of that netlist:
+
+::
+
+    148904398 bcu.gds           69231 bcu.lef          211421101 bcu.odb         23923325 bcu.v
+       235352 bcu_slow.lib     234977 bcu_typ.lib         234825 bcu_fast.lib
+     82091239 bcu_slow.spef  82091239 bcu_typ.spef      82091239 bcu_fast.spef
+       123862 bcu_func.sdc     123862 bcu_mbist.sdc       149110 bcu_shift.sdc   3016892 bcu_virus.saif
+
+The three SPEF files differ only in their headers, since the kit has one set of RC rules. None of these files
+is committed.

@@ -33,7 +33,7 @@ own, on the routed tile; top figures are from the flow as named.
 | setup at 1.2 GHz, top | closed in every mode | +2.8 ps at SS (the tables' broadcast write data into table 7's collar), +114.1 at TT, +171.8 at FF; shift +636.1 | signoff run after both ECO rounds (RTL 39cf16f, flow ea9135c), runs/closure.rst |
 | hold, top | closed at SS and FF | +0.1 ps at SS, +7.4 at TT, +4.3 at FF | signoff run after both ECO rounds (39cf16f, ea9135c), runs/closure.rst |
 | slew and load, top | 320 ps slew and the library's load limits on every pin | open: 2 repeater outputs over at SS (wire20220/Y 324.6 ps, wire20216/Y 323.5 ps), none at TT or FF | signoff run after both ECO rounds (39cf16f, ea9135c), signoff/pending |
-| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after the first ECO round with the tile 2.347% VDD, 2.586% VSS | make ir-virus-top on the first ECO round (39cf16f, flow b50f7bb), runs/closure.rst |
+| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after both ECO rounds with the tile 2.347% VDD, 2.586% VSS | make ir-virus-top on build/top/eco.odb (39cf16f, flow ea9135c), runs/ir_virus.rst |
 | clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed, 21.1 ps flat); top flat with each tile's SPEF 93.0 ps at SS, 67.2 ps at FF | runs/tile_route.rst; make flat-timing after both ECO rounds (39cf16f, ea9135c), runs/closure.rst |
 | flat timing, top with each tile's netlist and SPEF | closed | open: setup -11.4 ps at SS on one input of tile 0 (u_sequencer.west_first, an HB1xp67 repeater's slew into the tile's hold cells); hold +2.2 ps SS, +4.3 ps FF | make flat-timing after both ECO rounds (39cf16f, ea9135c), signoff/pending |
 | SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.5% (after the ECO, the flow's count) | runs/tile_route.rst; build/top/eco/summary.txt (ea9135c) |
@@ -82,4 +82,5 @@ build/ holds every generated file and is never committed.
 `make` (target `handoff`) writes the views of both levels into build/handoff/bcu_tile and build/handoff/bcu:
 the database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode and the
 power-virus activity as SAIF. doc/integration.rst lists them with the pins, supply, clocks, budgets and test
-hook-up. The top's set is made from the ECO stage's database (build/top/eco.odb).
+hook-up. The top's set is made from the ECO stage's database (build/top/eco.odb); both sets were built from
+the databases named in runs/release.rst.
