@@ -171,7 +171,12 @@ the database of both rounds):
     PASS  constrained  26 of 26 items passed, 976 s
     PASS  sdc          30 of 30 items passed, 978 s
 
-The run's ir, routing, drc, lvs, levels, goals and record checks had not reported when this was written.
+The run then stopped without a verdict: the kernel's out-of-memory killer ended the sign-off process
+(19.6 GB resident) 16 minutes in, when the top's hand-off sessions, the IR run and flat timing had been
+started beside it on the 47 GB machine. Its drc, lvs, routing, ir, levels, goals and record checks were
+therefore not judged on this database, and runs/signoff.csv was not written for it. The first round's
+database, which differs in 18 resized cells and 60 nets, passed drc (427 windows) and lvs in a run of its
+own. @RESTRUN@
 
 Slack by mode and corner in that run (worst of the clk and tck groups):
 

@@ -353,7 +353,7 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
    * - second rebuild: ECO round 2 (repeaters sized), whole sign-off run
      - bcu
      - 39cf16f
-     - GDS; slack pass, electrical 2 pins over at SS; drc, lvs, routing, ir not reported at this record
+     - GDS; slack pass, electrical 2 pins over at SS; run ended by out-of-memory after 25 checks (drc, lvs, routing, ir not judged)
      - +2.8
      - 0
      - +0.1 (SS), +4.3 (FF)

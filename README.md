@@ -15,8 +15,9 @@ runs/closure.rst): the first round buffered the long wires into the tiles' input
 and routed 3,941 nets again with no violation; the second sized up the first round's weakest repeaters in
 place. In the whole sign-off run of that database, slack passes in every mode and corner, and electrical is
 open on 2 repeater outputs at 324.6 and 323.5 ps against the 320 ps slew limit at SS (signoff/pending).
-The run's routing, DRC, LVS and IR checks had not reported when this was written; the first ECO round's
-database passed DRC and LVS in a run of its own. Open items stand in signoff/pending.
+That run was ended by the machine's out-of-memory killer after 25 checks (other runs had been started beside
+it), so DRC, LVS, routing and sign-off's IR check were not judged on the final database; the first ECO
+round's database passed DRC and LVS in a run of its own. Open items stand in signoff/pending.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ own, on the routed tile; top figures are from the flow as named.
 | SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.5% (after the ECO, the flow's count) | runs/tile_route.rst; build/top/eco/summary.txt (ea9135c) |
 | cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,722 at synthesis (52,334 after the ECO) | runs/first_synthesis.rst, runs/closure.rst |
 | memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and of the top after both ECO rounds; LVS passes on the tile and on the first ECO round's top | signoff gatesim (ea9135c) and lvs, runs/closure.rst |
-| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains through the tiles (28,078 scan flops) on the first ECO round's final netlist | make scan-sim-tile; scan-sim-top on the first ECO round (39cf16f, b50f7bb) |
+| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops) on the final netlist after both ECO rounds | make scan-sim-tile; make scan-sim-top on sign-off's netlist of build/top/eco.odb (39cf16f, ea9135c) |
 | reset | no control output unknown after reset (Icarus) | pass at both levels | make xcheck (0228433) |
 | level targets | SLVT, skew per level and flat | pass: SLVT 7.3% and 0.4%, skew 85.0, 21.0 and 85.8 ps flat | make level-targets on the second rebuild |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | tile 100/100%, 100/95%; top 99.7/97.9%, 96.7/95% | signoff --only coverage,mutants (0228433) |
