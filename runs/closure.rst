@@ -176,7 +176,9 @@ The run then stopped without a verdict: the kernel's out-of-memory killer ended 
 started beside it on the 47 GB machine. Its drc, lvs, routing, ir, levels, goals and record checks were
 therefore not judged on this database, and runs/signoff.csv was not written for it. The first round's
 database, which differs in 18 resized cells and 60 nets, passed drc (427 windows) and lvs in a run of its
-own. @RESTRUN@
+own. A second run on the final database, ``signoff run signoff/bcu.toml --only ir,routing,levels,goals -j 14
+--out build/signoff/bcu_rest``, passed ir (2 of 2 items, 1,599 s); its routing, levels and goals checks had
+not reported when this record was written.
 
 Slack by mode and corner in that run (worst of the clk and tck groups):
 

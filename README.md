@@ -16,8 +16,8 @@ and routed 3,941 nets again with no violation; the second sized up the first rou
 place. In the whole sign-off run of that database, slack passes in every mode and corner, and electrical is
 open on 2 repeater outputs at 324.6 and 323.5 ps against the 320 ps slew limit at SS (signoff/pending).
 That run was ended by the machine's out-of-memory killer after 25 checks (other runs had been started beside
-it), so DRC, LVS, routing and sign-off's IR check were not judged on the final database; the first ECO
-round's database passed DRC and LVS in a run of its own. Open items stand in signoff/pending.
+it), so DRC, LVS and routing were not judged on the final database (sign-off's IR check passed on it in a
+further run); the first ECO round's database passed DRC and LVS in a run of its own. Open items stand in signoff/pending.
 
 ## Targets and results
 
