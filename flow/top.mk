@@ -253,29 +253,48 @@ $(TOP_BUILD)/eco_round1.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 
-# second round in the variant "eco_size": the first round's repeaters whose slew or load is over the limit
-# on its extracted SPEF are sized up in place (ECO_SIZE_SLEW_MARGIN in ps under the limit, against the
-# difference between the flow's extraction and sign-off's), and their nets are routed again
+# second round in the variant "eco_size": every delay cell that the first round took as a repeater, and the
+# buffers whose slew is over the target on its extracted SPEF (ECO_SIZE_SLEW_MARGIN in ps under the limit,
+# against the difference between the flow's extraction and sign-off's), are sized up in place, and their
+# nets are routed again
 TOP_ECO_SIZE_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_size
 TOP_ECO_SIZE_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) ECO_TILE_PIN_SLEW=320 ECO_SIZE_SLEW_MARGIN=30
 
 $(TOP_STAMPS)/eco_size.sum: STAMP_FILES = $(TOP_CONFIG)/eco_size.tcl
 $(TOP_STAMPS)/eco_size.sum: STAMP_TEXT = $(TOP_ECO_SIZE_SETTINGS) $(TOP_LATE_DONT_USE)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_round1.odb $(TOP_STAMPS)/eco_size.sum
+$(TOP_BUILD)/eco_round2.odb: $(TOP_BUILD)/eco_round1.odb $(TOP_STAMPS)/eco_size.sum
 	mkdir -p $(TOP_ECO_SIZE_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_SIZE_RESULTS)/eco_start.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_SIZE_RESULTS)/eco_start.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_size DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_SIZE_SETTINGS) \
 		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_size.tcl) RUN_LOG_NAME_STEM=6_0_eco_size run
 	$(TOP_ORFS) FLOW_VARIANT=eco_size do-6_report
-	cp $(TOP_ECO_SIZE_RESULTS)/6_final.spef $(TOP_BUILD)/eco.spef
-	cp $(TOP_ECO_SIZE_RESULTS)/6_final.v $(TOP_BUILD)/eco.v
 	cp $(TOP_ECO_SIZE_RESULTS)/6_final.odb $@
 
+# third round in the variant "eco_vt": a hold miss left by the second round's routing gets a slower flavour
+# of one cell on its data path (margins in ps: hold to reach, setup that the cell must have to spare); no
+# cell moves and no wire changes
+TOP_ECO_VT_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_vt
+TOP_ECO_VT_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_SIZE_RESULTS)/6_final.spef) ECO_VT_HOLD_MARGIN=2 ECO_VT_SETUP_MARGIN=30
+
+$(TOP_STAMPS)/eco_vt.sum: STAMP_FILES = $(TOP_CONFIG)/eco_vt.tcl
+$(TOP_STAMPS)/eco_vt.sum: STAMP_TEXT = $(TOP_ECO_VT_SETTINGS) $(TOP_LATE_DONT_USE)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_round2.odb $(TOP_STAMPS)/eco_vt.sum
+	mkdir -p $(TOP_ECO_VT_RESULTS)
+	cp $(TOP_ECO_SIZE_RESULTS)/6_final.odb $(TOP_ECO_VT_RESULTS)/eco_start.odb
+	cp $(TOP_ECO_SIZE_RESULTS)/6_1_fill.sdc $(TOP_ECO_VT_RESULTS)/eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_VT_SETTINGS) \
+		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt run
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt do-6_report
+	cp $(TOP_ECO_VT_RESULTS)/6_final.spef $(TOP_BUILD)/eco.spef
+	cp $(TOP_ECO_VT_RESULTS)/6_final.v $(TOP_BUILD)/eco.v
+	cp $(TOP_ECO_VT_RESULTS)/6_final.odb $@
+
 $(TOP_BUILD)/eco.gds: $(TOP_BUILD)/eco.odb $(TOP_TILE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=eco_size TILE_GDS=$(if $(TOP_TILE_GDS),$(abspath $(TOP_TILE_GDS))) do-gds
-	cp $(TOP_ECO_SIZE_RESULTS)/6_final.gds $@
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt TILE_GDS=$(if $(TOP_TILE_GDS),$(abspath $(TOP_TILE_GDS))) do-gds
+	cp $(TOP_ECO_VT_RESULTS)/6_final.gds $@
 
 $(TOP_BUILD)/eco/summary.txt: $(TOP_BUILD)/eco.odb $(TOP_STAMPS)/report_stage.sum
 	$(call top_stage_report,$(abspath $(TOP_BUILD)/eco.spef))

@@ -1,13 +1,18 @@
 # Second ECO round on the routed top, run by ORFS in the variant "eco_size" from the first round's final
-# database: drivers whose output slew or load is over the library's limit on the first round's extracted
-# SPEF get a stronger buffer of their Vt, in place, and only their nets and their neighbours' are routed
-# again. No cell is added.
+# database: every delay cell that the first round's slew repair took as a repeater, and every buffer whose
+# output slew is over the target on the first round's extracted SPEF, gets a buffer of its Vt strong enough
+# for the target, in place, and only their nets and their neighbours' are routed again. No cell is added.
 #
 # The first round repairs slew on wire estimates from the placement (the resizer's own slew calculation
 # reads no SPEF), and its repeaters were then short of the routed wires: sign-off of that round read 13
 # repeater outputs over 320 ps at SS (worst 410.5 ps, 24.8 fF against 23.04 fF), every one an HB1xp67 that
 # the slew repair had taken as a buffer. Writes 6_1_fill.odb and .sdc, from which the stock final report and
 # GDS follow.
+#
+# Choosing by slew alone was not enough: the round's routing of neighbouring nets lengthened two repeaters'
+# wires that read under the target before it, and sign-off then read 324.6 ps and 323.5 ps on those two
+# HB1xp67 outputs. A delay cell is no repeater at any slew, so every one that is not a hold cell (those are
+# named hold*) is replaced, whatever it reads.
 utl::set_metrics_stage "eco_size__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -28,7 +33,8 @@ proc eco_report { tag } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# output pins of buffers and delay cells whose slew at the slow corner is over the target, worst first
+# output pins of buffers whose slew at the slow corner is over the target, and of delay cells that are not
+# hold cells at any slew, worst first
 proc slow_drivers { target } {
   set over {}
   foreach inst [get_cells *] {
@@ -38,7 +44,8 @@ proc slow_drivers { target } {
     }
     set pin [get_pins -of_objects $inst -filter "direction == output"]
     set slew [get_property $pin slew_max]
-    if { $slew > $target } {
+    set repeater [expr { [string match HB* $master] && ![string match hold* [get_full_name $inst]] }]
+    if { $slew > $target || $repeater } {
       lappend over [list [get_full_name $inst] $master $slew]
     }
   }
