@@ -180,14 +180,14 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
      - test=resets (85 reset positions)
    * - C7
      - The top's IR drop at 1.25 times virus power had been measured only on a placed top.
-     - Measured on the routed top after both ECO rounds of the second rebuild, 2.586% VSS with the tile's
+     - Measured on the routed top after the third ECO round of the second rebuild, 2.586% VSS with the tile's
        drop against 3%. No fix.
      - make ir-virus-top on build/top/eco.odb, runs/ir_virus.rst
    * - C8
      - The ECO stage stopped on a pin without an access point.
      - New cells keep a free site on each side, a cell whose pin has no access point is moved, and a second
        stop routes every net again.
-     - make top-eco on the second rebuild (both rounds to GDS, no pin without access), runs/closure.rst
+     - make top-eco on the second rebuild (all three rounds to GDS, no pin without access), runs/closure.rst
    * - C9
      - Three mutants survived, and the group interval below N = 2 * COLS was not specified.
      - Each survivor is shown unobservable under the specification's stimulus, and the interval is stated
@@ -196,7 +196,9 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
    * - C10
      - The tiles' input pins carry no slew limit in the tile's view, and 204 of them read over 320 ps at SS
        (up to 630 ps); flat timing failed on one of them.
-     - The ECO sets the library's limit on the design and buffers those wires; a second round sizes the
-       first round's weak repeaters. Two repeater outputs remain 3.5 to 4.6 ps over the limit, and flat
-       timing misses by 11.4 ps on one tile input behind such a repeater (open).
-     - whole sign-off run after both ECO rounds, make flat-timing, runs/closure.rst
+     - The ECO sets the library's limit on the design and buffers those wires; a second round replaces
+       every delay cell that the first took as a repeater by a buffer, and a third mends the one hold miss
+       that this routing left by a slower Vt. Slew passes (worst 276.2 ps at SS) and flat timing passes.
+       The main flow's SDC does not carry the limit yet, so the first ECO round still meets 204 such pins.
+     - whole sign-off run with --record after the third ECO round (flow 0eac362), make flat-timing,
+       runs/closure.rst

@@ -165,7 +165,7 @@ The chip's own grid and package are outside this budget. The measured drops are:
      - 2.38%
      - 2.65%
      - runs/ir_virus.rst
-   * - top, routed after both ECO rounds (RTL 39cf16f), with the tile's drop added
+   * - top, routed after the third ECO round (RTL 39cf16f), with the tile's drop added
      - 1.25 times virus power, 312.0 mW at 1.0 times
      - 2.347%
      - 2.586%
@@ -187,7 +187,7 @@ The chip's own grid and package are outside this budget. The measured drops are:
      - runs/top_eco.rst
 
 The drop at virus power is measured on the routed tile and on the routed top of the second rebuild after
-both ECO rounds, each level's netlist simulated through its own virus run, and the two drops are added
+the third ECO round, each level's netlist simulated through its own virus run, and the two drops are added
 (2.586% on VSS against 3%).
 The top's figures rest on the specification's SRAM power estimates and count each tile at the power of its
 own run, so they are estimates in that respect.
@@ -465,18 +465,18 @@ Estimates and open figures
      - the tile as its Liberty model, without its internal paths
      - estimate, flat timing differs (below)
    * - top IR at 1.25 times virus power
-     - the routed top after both ECO rounds, with the tile's drop added: 2.347% VDD, 2.586% VSS
+     - the routed top after the third ECO round, with the tile's drop added: 2.347% VDD, 2.586% VSS
      - met (runs/ir_virus.rst)
    * - top setup and hold
-     - sign-off after both ECO rounds: setup +2.8 ps at SS, hold +0.1 ps at SS and +4.3 ps at FF
+     - sign-off after the third ECO round: setup +2.8 ps at SS, hold +3.6 ps at SS and +4.4 ps at FF
      - met (runs/closure.rst)
    * - top flat timing with each tile's SPEF
-     - after both ECO rounds: flat skew 93.0 ps at SS and 67.2 ps at FF (target 100 ps), hold met, setup
-       -11.4 ps at SS on one input of tile 0 that the tile's slow view does not show
-     - open (signoff/pending, runs/closure.rst)
+     - after the third ECO round: flat skew 93.6 ps at SS and 67.6 ps at FF (target 100 ps), setup +2.8 ps
+       at SS, hold +5.6 ps at SS and +4.3 ps at FF
+     - met (runs/closure.rst)
    * - top slew
-     - 2 repeater outputs over the 320 ps limit at SS (324.6 and 323.5 ps)
-     - open (signoff/pending)
+     - sign-off after the third ECO round: worst 276.2 ps at SS against 320 ps
+     - met (runs/closure.rst)
    * - tile timing, IR, DRC and LVS
      - sign-off on the routed tile, setup +22.7 ps and hold +6.9 ps
      - closed (runs/tile_route.rst, runs/release.rst)

@@ -76,7 +76,9 @@ ECO of the second rebuild
 =========================
 
 ``make top-eco`` ran in two rounds on the routed second rebuild: the first by the flow of commit b50f7bb at
-twelve threads, the second by ea9135c at eight.
+twelve threads, the second by ea9135c at eight. The second round was then changed and run again, and a
+third round added, by the flow of commit 0eac362 (below, Second round again, and a third round); the
+database that sign-off passes is that of 0eac362.
 
 The first round (flow/bcu/eco.tcl, variant eco) read the base variant's SPEF at both corners:
 
@@ -229,6 +231,168 @@ into tile 0's slice[0].first, now -11.4 ps (-45.9 ps before the ECO, -52.0 ps af
 an HB1xp67 repeater drove the tile pin with 358 ps). The second round did not size this path's repeater
 (wire20192, 281 ps against its 290 ps target), and the tile's two HB4 hold cells on that input take 252 ps
 at that slew. The tile's slow view, which sign-off times, passes the path.
+
+Second round again, and a third round
+-------------------------------------
+
+Both open items had one cause in the second round's rule: it chose the repeaters to size by their slew on
+the first round's SPEF, and the round's own routing of neighbouring nets then lengthened the wires of
+repeaters that had read under its target (wire20220: 270.9 ps before, 324.6 ps after; wire20192, the
+flat-setup driver, 255.3 ps before, 281.1 ps after). A delay cell is no repeater at any slew, so the second
+round (flow/bcu/eco_size.tcl of commit 0eac362) now replaces every delay cell that is not a hold cell, and
+still sizes any buffer over the target. It ran again from the first round's database (``make top-eco
+TOP_THREADS=12``, nothing else running):
+
+::
+
+    [INFO FLW-0980] start: setup WNS 2.8 ps, hold WNS 0.1 ps, 45 pins over their slew limit, 2 over their capacitance limit
+    [INFO FLW-0982] wire20232: HB1xp67_ASAP7_75t_SL at 410.5 ps, BUFx2_ASAP7_75t_SL at 145.7 ps
+    ...
+    [INFO FLW-0982] wire20220: HB1xp67_ASAP7_75t_SL at 270.9 ps, BUFx2_ASAP7_75t_SL at 96.3 ps
+    [INFO FLW-0982] wire20192: HB1xp67_ASAP7_75t_SL at 255.3 ps, BUFx2_ASAP7_75t_SL at 92.0 ps
+    [INFO FLW-0982] wire20159: HB1xp67_ASAP7_75t_SL at 234.5 ps, BUFx2_ASAP7_75t_SL at 84.6 ps
+    [INFO FLW-0982] load_slew19448: HB1xp67_ASAP7_75t_L at 16.7 ps, BUFx2_ASAP7_75t_L at 9.4 ps
+    [INFO FLW-0980] after sizing: setup WNS 2.8 ps, hold WNS 0.1 ps, 3 pins over their slew limit, 0 over their capacitance limit
+    [INFO FLW-0985] 26 cells resized, 80 nets touched, 80 wires removed
+    [INFO DRT-0199]   Number of violations = 1488.
+    [INFO DRT-0199]   Number of violations = 135.
+    [INFO DRT-0199]   Number of violations = 132.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 08:12:59, elapsed time = 00:50:33, memory = 20096.43 (MB), peak = 23750.34 (MB)
+
+On the extracted result no buffer or delay cell drives more than 270 ps at SS (the worst are hold cells at
+268.8 ps), and no repeater is a delay cell. The flow's report read setup +2.8 ps at SS and +171.2 ps at FF,
+hold +4.3 ps at FF, and hold -0.3 ps at SS on one endpoint, which had read +0.1 ps before the routing:
+
+::
+
+    u_tables.table_bank[7].u_sram.u_collar.group_mismatch[2]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)   565.0
+    hold12685/Y (HB4xp67_ASAP7_75t_R)                                                               637.7
+    u_tables.west_const[617]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)    required 638.0    slack -0.3 (VIOLATED)
+
+A third round (flow/bcu/eco_vt.tcl, variant eco_vt) mends such a miss without touching a wire: it gives the
+cell of the data path with the most setup slack a slower threshold voltage, whose layout differs from the
+faster one only in the implant layers (compared in the kit's LEFs), until hold reads at least 2 ps:
+
+::
+
+    [INFO FLW-0990] start: setup WNS 2.8 ps, hold WNS -0.3 ps, 0 pins over their slew limit, 0 over their capacitance limit
+    [INFO FLW-0992] u_tables.west_const[617]$_DFF_P_/SI at -0.3 ps: u_tables.table_bank[7].u_sram.u_collar.group_mismatch[2]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R (setup slack 583.1 ps), now 17.3 ps
+    [INFO FLW-0990] after the swaps: setup WNS 2.8 ps, hold WNS 3.6 ps, 0 pins over their slew limit, 0 over their capacitance limit
+    [INFO FLW-0993] 1 cells given a slower flavour; no cell moved, no wire changed
+
+Its first run crashed in the timer (an assertion in OpenSTA's vertex table) when the script read a timing
+path object after replace_cell had rebuilt the graph under it; the script now keeps the endpoint's pin
+instead. The flow's report on the third round's database (build/top/eco/summary.txt):
+
+::
+
+    func   FF  setup WNS   171.2 TNS       0.0   hold WNS     4.3 TNS       0.0
+    func   SS  setup WNS     2.8 TNS       0.0   hold WNS     3.6 TNS       0.0
+    mbist  FF  setup WNS   171.2 TNS       0.0   hold WNS     4.3 TNS       0.0
+    mbist  SS  setup WNS     2.8 TNS       0.0   hold WNS     3.6 TNS       0.0
+    shift  FF  setup WNS   739.1 TNS       0.0   hold WNS     4.6 TNS       0.0
+    shift  SS  setup WNS   636.1 TNS       0.0   hold WNS    18.7 TNS       0.0
+
+Sign-off of the third round's database (build/top/eco.odb, flow 0eac362) is the whole run
+``signoff run signoff/bcu.toml -j 15 --record``, with nothing else running beside it but the scan shift
+simulation and the layout picture:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 82 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 161 s
+    PASS  bench        16 of 16 items passed, 163 s
+    PASS  design       14 of 14 items passed, 166 s
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  coverage     3 of 3 items passed, 234 s
+    PASS  placement    4 of 4 items passed, 349 s
+    PASS  frozen       3 of 3 items passed, 398 s
+    PASS  crossings    10 of 10 items passed, 446 s
+    PASS  parasitics   3 of 3 items passed, 496 s
+    PASS  electrical   19 of 19 items passed, 498 s
+    PASS  slack        63 of 63 items passed, 506 s
+    PASS  corners      14 of 14 items passed, 510 s
+    PASS  gatesim      24 of 24 items passed, 613 s
+    PASS  power        4 of 4 items passed, 734 s
+    PASS  mutants      2 of 2 items passed, 852 s
+    PASS  rtl          7 of 7 items passed, 853 s
+    PASS  exceptions   3 of 3 items passed, 975 s
+    PASS  constrained  26 of 26 items passed, 975 s
+    PASS  clocks       24 of 24 items passed, 976 s
+    PASS  sdc          30 of 30 items passed, 978 s
+    PASS  grid         7 of 7 items passed, 1040 s
+    PASS  lvs          7 of 7 items passed, 1597 s
+    PASS  macros       19 of 19 items passed, 1896 s
+    PASS  ir           2 of 2 items passed, 2057 s
+    PASS  routing      6 of 6 items passed, 3481 s
+    PASS  drc          3 of 3 items passed, 3916 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=39700 die_area_um2=2.1111e+05 core_area_um2=2.0701e+05 cell_area_um2=7570.9
+      wire_length_um=4.8987e+05 power_mw=267.61 period_ns=0.83333 setup_slack_ns=0.002769
+      hold_slack_ns=0.003603 timed_endpoints=59813 exceptions=10 excepted_endpoints=1058
+    SIGNOFF PASS bcu: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Slack by mode and corner in that run (worst of the clk and tck groups, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func, mbist
+     - +2.8
+     - +114.7
+     - +171.2
+     - +3.6
+     - +7.4
+     - +4.4
+   * - shift
+     - +636.1
+     - +701.2
+     - +739.1
+     - +3.6
+     - +7.4
+     - +4.4
+
+The worst setup path is the tables' broadcast write-data register into table 7's collar
+(u_tables.wdata[6] to macro_wdata[6]); the worst hold at SS is the neighbouring mismatch flag of the same
+collar (group_mismatch[3] into west_const[631]/SI, +3.6 ps). electrical passes with the worst slew at
+276.2 ps at SS and the worst load at 13.68 fF; IR at workload power reads 1.477% VDD and 1.529% VSS (limit
+1.9%); drc ran 258 rules with no marker, lvs found no short and no open of 53,948 nets. The figures are in
+runs/signoff.csv.
+
+make flat-timing on the sign-off outputs of that run (``make flat-timing CHECKS_BUILD=build/checks_eco3``),
+with each tile's netlist and SPEF:
+
+::
+
+    mode   corner  setup WNS        TNS  hold WNS       TNS skew flat  tile max clock slew
+    func   SS            2.8        0.0       5.6       0.0      93.6      21.1      163.9
+    func   FF          171.9        0.0       4.3       0.0      67.6      13.1      155.4
+    mbist  SS            2.8        0.0       5.6       0.0      93.6      21.1      163.9
+    mbist  FF          171.9        0.0       4.3       0.0      67.6      13.1      155.4
+    shift  SS          636.1        0.0       5.6       0.0      93.6      21.1      163.9
+    shift  FF          739.1        0.0       4.3       0.0      67.6      13.1      155.4
+    flat timing: pass
+
+The tile input behind wire20192 (u_sequencer.west_first into tile 0's slice[0].first) is no longer among the
+worst paths (the third is at +10.7 ps), and flat setup equals sign-off's +2.8 ps on the tables' write-data
+path. make level-targets on the same outputs and build/top/eco.odb passes: SLVT 7.4% at the top (3,902 of
+52,380 cells) and 0.4% in the tile, skew 92.8 ps at the top, 21.0 ps in the tile, 93.6 ps flat. make
+scan-sim-top on sign-off's netlist of this database passes all 16 chains (1,754 to 1,756 flops, 28,078
+scan flops, Icarus, 1,696 s of shift).
 
 Tile input slew
 ===============
@@ -417,7 +581,9 @@ its timing figures are not comparable with the sign-off run of that database.
 
 On the second rebuild the stage completed both its rounds to GDS (ECO of the second rebuild, above): the
 first routed 3,941 nets again in 69 minutes at twelve threads with no pin left without an access point, and
-the second sized 18 repeaters and routed 60 nets again.
+the second sized 18 repeaters and routed 60 nets again. Run again by the flow of 0eac362, the second round
+replaced 26 delay-cell repeaters and routed 80 nets in 51 minutes at twelve threads with nothing beside it,
+and the third round swapped one flop's threshold voltage without routing; sign-off passes that database.
 
 Tests
 =====

@@ -91,3 +91,23 @@ build/top/eco.odb and its SPEF), its netlist simulated through the virus run of 
 Both rails pass the 3% limit with the tile's drop added, as on the first rebuild: the ECO's 230 cells did
 not move the figures. No IR fix was made, so there are no before and after pairs. Maps:
 ir/top_vdd_eco.png, ir/top_vss_eco.png.
+
+Final top database, after the third ECO round
+=============================================
+
+The same analysis on the database that the top's sign-off passes (RTL 39cf16f, flow 0eac362,
+build/top/eco.odb and its SPEF): ``make ir-virus-top IR_BUILD=build/ir_eco3 IR_TOP_DB=build/top/eco.odb
+IR_TOP_SPEF=build/top/eco.spef``, the tile's part carried over from build/ir_eco2 (same tile database).
+
+::
+
+    power at the virus activity: 85.80 mW from Liberty (macros' own 47.00 mW), 226.20 mW added to the macros, 312.00 mW in all; drops scaled by 1.25
+    activity on 100.00% of the nets over 2304 cycles; 0 supply pins had no net in the database and were joined for the analysis
+
+    rail   level_mV  level_%  share_%  tile_mV  total_mV  total_% result  worst at
+    VDD       13.73    1.962    2.375     2.70     16.43    2.347   pass  tile\[6\].u_tile (219.46, 478.26)
+    VSS       15.41    2.202    2.375     2.69     18.10    2.586   pass  tile\[1\].u_tile (219.46, 121.47)
+
+The figures equal the second round's: 26 resized repeaters and one Vt swap do not move the drop. The maps
+ir/top_vdd_eco.png and ir/top_vss_eco.png are now this run's. No IR fix was made.
+

@@ -361,3 +361,25 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0 (router)
      - 
      - closure.rst
+   * - second rebuild: ECO round 2 run again (delay-cell repeaters replaced) and round 3 (one Vt swap for hold), flow 0eac362, whole sign-off run with --record
+     - bcu
+     - 39cf16f
+     - GDS, SIGNOFF PASS (30 checks)
+     - +2.8
+     - 0
+     - +3.6 (SS), +4.4 (FF)
+     - 
+     - 0 (deck, 258 rules)
+     - 7,571
+     - closure.rst
+   * - second rebuild after round 3: make flat-timing, level-targets, scan-sim-top
+     - bcu
+     - 39cf16f
+     - flat timing pass (skew 93.6 ps SS, 67.6 ps FF); level targets pass; 16 chains shift
+     - +2.8 (flat)
+     - 0
+     - +5.6 (flat, SS), +4.3 (flat, FF)
+     - 
+     - 
+     - 
+     - closure.rst

@@ -8,16 +8,16 @@ columns with a shared Barrett reducer. It is built in ASAP7 at 1.2 GHz with Open
 
 ![bcu routed, eight tiles in one column](runs/pictures/bcu_routed.png)
 
-The tile `bcu_tile` is signed off: routed to GDS, it passes a whole sign-off run and the release run
-(SIGNOFF PASS with the release bars, runs/release.rst). The top `bcu` is not signed off. Its second rebuild
-from synthesis (RTL 39cf16f) went through a two-round ECO on the routed database (`make top-eco`,
-runs/closure.rst): the first round buffered the long wires into the tiles' input pins, met setup and hold,
-and routed 3,941 nets again with no violation; the second sized up the first round's weakest repeaters in
-place. In the whole sign-off run of that database, slack passes in every mode and corner, and electrical is
-open on 2 repeater outputs at 324.6 and 323.5 ps against the 320 ps slew limit at SS (signoff/pending).
-That run was ended by the machine's out-of-memory killer after 25 checks (other runs had been started beside
-it), so DRC, LVS and routing were not judged on the final database (sign-off's IR check passed on it in a
-further run); the first ECO round's database passed DRC and LVS in a run of its own. Open items stand in signoff/pending.
+Both levels pass a whole sign-off run. The tile `bcu_tile`, routed to GDS, passes its whole run and the
+release run (SIGNOFF PASS with the release bars, runs/release.rst). The top `bcu` (RTL 39cf16f, second
+rebuild from synthesis) went through a three-round ECO on its routed database (`make top-eco`,
+runs/closure.rst): the first round buffered the long wires into the tiles' input pins and met setup and hold
+(3,941 nets routed again), the second replaced every delay cell that the first had taken as a repeater by a
+buffer (80 nets routed again), and the third gave one flop a slower threshold voltage for a 0.3 ps hold miss
+that the second round's routing left, with no wire changed. The whole sign-off run of that database with
+`--record` gives SIGNOFF PASS bcu (30 checks, drc, lvs and routing among them; flow of commit 0eac362).
+The top's release run is recorded in runs/release.rst. Open items of the project's own checks stand in
+signoff/pending.
 
 ## Targets and results
 
@@ -31,18 +31,18 @@ own, on the routed tile; top figures are from the flow as named.
 | tile first output, N = 12 | at most 27 + COLS = 30 cycles | 24 cycles | tile bench workload (cb8ace9) |
 | setup at 1.2 GHz, tile | closed in every mode | +22.7 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
 | hold, tile | closed at SS and FF | +6.9 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
-| setup at 1.2 GHz, top | closed in every mode | +2.8 ps at SS (the tables' broadcast write data into table 7's collar), +114.1 at TT, +171.8 at FF; shift +636.1 | signoff run after both ECO rounds (RTL 39cf16f, flow ea9135c), runs/closure.rst |
-| hold, top | closed at SS and FF | +0.1 ps at SS, +7.4 at TT, +4.3 at FF | signoff run after both ECO rounds (39cf16f, ea9135c), runs/closure.rst |
-| slew and load, top | 320 ps slew and the library's load limits on every pin | open: 2 repeater outputs over at SS (wire20220/Y 324.6 ps, wire20216/Y 323.5 ps), none at TT or FF | signoff run after both ECO rounds (39cf16f, ea9135c), signoff/pending |
-| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after both ECO rounds with the tile 2.347% VDD, 2.586% VSS | make ir-virus-top on build/top/eco.odb (39cf16f, flow ea9135c), runs/ir_virus.rst |
-| clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed, 21.1 ps flat); top flat with each tile's SPEF 93.0 ps at SS, 67.2 ps at FF | runs/tile_route.rst; make flat-timing after both ECO rounds (39cf16f, ea9135c), runs/closure.rst |
-| flat timing, top with each tile's netlist and SPEF | closed | open: setup -11.4 ps at SS on one input of tile 0 (u_sequencer.west_first, an HB1xp67 repeater's slew into the tile's hold cells); hold +2.2 ps SS, +4.3 ps FF | make flat-timing after both ECO rounds (39cf16f, ea9135c), signoff/pending |
-| SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.5% (after the ECO, the flow's count) | runs/tile_route.rst; build/top/eco/summary.txt (ea9135c) |
+| setup at 1.2 GHz, top | closed in every mode | +2.8 ps at SS (the tables' broadcast write data into table 7's collar), +114.7 at TT, +171.2 at FF; shift +636.1 | signoff run --record after the third ECO round (RTL 39cf16f, flow 0eac362), runs/closure.rst |
+| hold, top | closed at SS and FF | +3.6 ps at SS, +7.4 at TT, +4.4 at FF | signoff run --record after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
+| slew and load, top | 320 ps slew and the library's load limits on every pin | pass: worst 276.2 ps at SS, 13.68 fF (limit 23.04 fF) | signoff run --record after the third ECO round (39cf16f, 0eac362) |
+| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after the third ECO round with the tile 2.347% VDD, 2.586% VSS | make ir-virus-top on build/top/eco.odb (39cf16f, flow 0eac362), runs/ir_virus.rst |
+| clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed, 21.1 ps flat); top flat with each tile's SPEF 93.6 ps at SS, 67.6 ps at FF | runs/tile_route.rst; make flat-timing after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
+| flat timing, top with each tile's netlist and SPEF | closed | pass: setup +2.8 ps at SS, hold +5.6 ps SS, +4.3 ps FF | make flat-timing after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
+| SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.5% (after the ECO, the flow's count) | runs/tile_route.rst; build/top/eco/summary.txt (0eac362) |
 | cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,722 at synthesis (52,334 after the ECO) | runs/first_synthesis.rst, runs/closure.rst |
-| memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and of the top after both ECO rounds; LVS passes on the tile and on the first ECO round's top | signoff gatesim (ea9135c) and lvs, runs/closure.rst |
-| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops) on the final netlist after both ECO rounds | make scan-sim-tile; make scan-sim-top on sign-off's netlist of build/top/eco.odb (39cf16f, ea9135c) |
+| memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and of the top after the third ECO round; LVS passes at both levels | signoff gatesim and lvs (0eac362), runs/closure.rst |
+| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops) on the final netlist after the third ECO round | make scan-sim-tile; make scan-sim-top on sign-off's netlist of build/top/eco.odb (39cf16f, 0eac362) |
 | reset | no control output unknown after reset (Icarus) | pass at both levels | make xcheck (0228433) |
-| level targets | SLVT, skew per level and flat | pass: SLVT 7.3% and 0.4%, skew 85.0, 21.0 and 85.8 ps flat | make level-targets on the second rebuild |
+| level targets | SLVT, skew per level and flat | pass: SLVT 7.4% and 0.4%, skew 92.8, 21.0 and 93.6 ps flat | make level-targets after the third ECO round (0eac362), runs/closure.rst |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | tile 100/100%, 100/95%; top 99.7/97.9%, 96.7/95% | signoff --only coverage,mutants (0228433) |
 
 ## Layout of the repository
@@ -71,8 +71,9 @@ Verilog, KLayout and Python 3.11.
                         # placement, early sign-off at both levels and the floorplan check
     make tile-final     # bcu_tile to GDS; make tile-views writes its LEF, Liberty, netlist and SPEF
     make top-final      # bcu to GDS with the routed tile's views; make top-image draws it
-    make top-eco        # the ECO stage on the routed top, two rounds: tile input slew, timing, clock pins
-                        # and slew; then the first round's repeaters over the limit sized in place
+    make top-eco        # the ECO stage on the routed top, three rounds: tile input slew, timing, clock pins
+                        # and slew; then the first round's delay-cell repeaters and slow buffers sized in
+                        # place; then hold misses left by that routing mended by a slower Vt, no wire changed
     make signoff        # both levels from a clean checkout, each sign-off run and the project's own checks:
                         # scan shift simulation, four-state reset check, flat timing, level targets, IR maps
 
