@@ -34,22 +34,49 @@ routing, power, rtl, constrained, bench, clocks, exceptions, sdc, coverage) pass
 bcu
 ===
 
-The top is not released: its whole sign-off run after both ECO rounds leaves electrical open (2 repeater
-outputs over the slew limit at SS, signoff/pending), so the release run, in which an open item fails, was
-not run for it. Its record and figures are in runs/closure.rst.
+The routed top after the third ECO round (build/top/eco.odb, RTL 39cf16f, flow of commit 0eac362): a whole
+run with ``--record`` at 0eac362 (SIGNOFF PASS, 30 checks, record not applicable; its figures committed as
+c7b0679 and shown in runs/closure.rst), then at c7b0679 the release run ``signoff run signoff/bcu.toml -j 15
+--release --out build/signoff/bcu_release``, with flat timing, level targets, the IR run of the same database
+and a CI dry run beside it:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 453 s
+    PASS  electrical   19 of 19 items passed, 589 s
+    PASS  slack        63 of 63 items passed, 601 s
+    PASS  mutants      2 of 2 items passed, 887 s
+    PASS  lvs          7 of 7 items passed, 1470 s
+    PASS  ir           2 of 2 items passed, 1803 s
+    PASS  routing      6 of 6 items passed, 2957 s
+    PASS  drc          3 of 3 items passed, 3508 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=39700 die_area_um2=2.1111e+05 core_area_um2=2.0701e+05 cell_area_um2=7570.9
+      wire_length_um=4.8987e+05 power_mw=267.61 period_ns=0.83333 setup_slack_ns=0.002769
+      hold_slack_ns=0.003603 timed_endpoints=59813 exceptions=10 excepted_endpoints=1058 max_delays_ns=15.833
+    SIGNOFF PASS bcu: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every other check (lock, size, bench, structure, design, equiv, coverage, crossings, placement, frozen,
+parasitics, corners, power, rtl, exceptions, clocks, constrained, sdc, grid, macros) passed in the same run.
+levels read the tile's release report (build/signoff/bcu_tile_release) as PASS.
+
+The database was built by ``make top-eco`` from the routed second rebuild in this work tree, from committed
+flow files, and not by ``make signoff`` from a clean checkout, which has not been run for either level.
 
 Hand-off views of the top
 -------------------------
 
-``make handoff-top IR_BUILD=build/ir_eco2`` (flow ea9135c) built the top's set from build/top/eco.odb, the
-database that its sign-off judged, with the virus activity of that netlist:
+``make handoff-top IR_BUILD=build/ir_eco3`` (flow 0eac362) built the top's set from build/top/eco.odb, the
+database that its release run passed, with the virus activity of that netlist:
 
 ::
 
-    148904398 bcu.gds           69231 bcu.lef          211421101 bcu.odb         23923325 bcu.v
+    148927006 bcu.gds           69231 bcu.lef          211426999 bcu.odb         23923358 bcu.v
        235352 bcu_slow.lib     234977 bcu_typ.lib         234825 bcu_fast.lib
-     82091239 bcu_slow.spef  82091239 bcu_typ.spef      82091239 bcu_fast.spef
-       123862 bcu_func.sdc     123862 bcu_mbist.sdc       149110 bcu_shift.sdc   3016892 bcu_virus.saif
+     82108147 bcu_slow.spef  82108147 bcu_typ.spef      82108147 bcu_fast.spef
+       125050 bcu_func.sdc     125050 bcu_mbist.sdc       149110 bcu_shift.sdc   3016892 bcu_virus.saif
 
 The three SPEF files differ only in their headers, since the kit has one set of RC rules. None of these files
 is committed.

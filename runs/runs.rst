@@ -383,3 +383,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - closure.rst
+   * - release run of the top after the third ECO round (flow 0eac362, at c7b0679)
+     - bcu
+     - 39cf16f
+     - GDS, SIGNOFF PASS with the release bars (31 checks, record compared)
+     - +2.8
+     - 0
+     - +3.6 (SS), +4.4 (FF)
+     - 
+     - 0 (deck, 258 rules)
+     - 7,571
+     - release.rst

@@ -16,8 +16,11 @@ runs/closure.rst): the first round buffered the long wires into the tiles' input
 buffer (80 nets routed again), and the third gave one flop a slower threshold voltage for a 0.3 ps hold miss
 that the second round's routing left, with no wire changed. The whole sign-off run of that database with
 `--record` gives SIGNOFF PASS bcu (30 checks, drc, lvs and routing among them; flow of commit 0eac362).
-The top's release run is recorded in runs/release.rst. Open items of the project's own checks stand in
-signoff/pending.
+The release run of that database with the release bars gives SIGNOFF PASS bcu (31 checks, the record
+among them; runs/release.rst). Both databases were built in this work tree from committed flow files, not
+by `make signoff` from a clean checkout, which has not been run. No IR hot-spot fix has been made (the drop
+passes without one), and the main flow's SDC does not yet carry the slew limit on the tiles' input pins
+that the ECO's first round repairs.
 
 ## Targets and results
 
