@@ -62,6 +62,11 @@ Every other check (lock, size, bench, structure, design, equiv, coverage, crossi
 parasitics, corners, power, rtl, exceptions, clocks, constrained, sdc, grid, macros) passed in the same run.
 levels read the tile's release report (build/signoff/bcu_tile_release) as PASS.
 
+Seventeen minutes into that run, a make call without guards on the routed databases started the top's
+synthesis again and deleted its synthesis results (files.synth among them) before it was stopped; by then
+every check that reads them (size, structure, equiv, rtl) had reported, and the files were restored from
+their byte copies build/top/synth.v and build/top/synth.odb.
+
 The database was built by ``make top-eco`` from the routed second rebuild in this work tree, from committed
 flow files, and not by ``make signoff`` from a clean checkout, which has not been run for either level.
 
