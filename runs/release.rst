@@ -31,6 +31,23 @@ at three cores:
 Every other check (lock, placement, size, design, structure, grid, equiv, crossings, parasitics, corners,
 routing, power, rtl, constrained, bench, clocks, exceptions, sdc, coverage) passed in the same run.
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit 70f98f9 with an empty build folder rebuilt the tile from
+synthesis to GDS and its views, and its whole sign-off run (``signoff run signoff/bcu_tile.toml -j 8``)
+gave the same figures as the recorded run (record: 20 of 20 items passed):
+
+::
+
+    figures: ... synth_cells=29287 die_area_um2=7639.2 core_area_um2=7243.5 cell_area_um2=4197.2
+      wire_length_um=93304 power_mw=15.959 period_ns=0.83333 setup_slack_ns=0.022716 hold_slack_ns=0.006895
+      timed_endpoints=9996 exceptions=4 excepted_endpoints=0 tile_latency_over_columns=21
+    SIGNOFF PASS bcu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tile's release run from that build, and the top's part of the same ``make signoff`` (synthesis, layout,
+three ECO rounds, whole run, the project's own checks), had not been run when this record was written.
+
 bcu
 ===
 

@@ -394,3 +394,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0 (deck, 258 rules)
      - 7,571
      - release.rst
+   * - make signoff from a clean checkout of 70f98f9: tile to GDS and its whole sign-off run
+     - bcu_tile
+     - cb8ace9
+     - GDS, SIGNOFF PASS (28 checks, record 20 of 20 compared)
+     - +22.7
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 4,197
+     - release.rst
