@@ -9,7 +9,7 @@ TOP_RTL_DIR ?= rtl/top
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/test/*.sv) $(wildcard $(TOP_RTL_DIR)/*.sv)
 TOP_VIEWS = $(TOP_TILE_VIEWS)/bcu_tile.lef $(TOP_TILE_VIEWS)/bcu_tile_slow.lib $(TOP_TILE_VIEWS)/bcu_tile_fast.lib
 TOP_SDC = constraints/bcu_common.tcl constraints/bcu_func.sdc constraints/bcu_mbist.sdc constraints/bcu_shift.sdc
-TOP_THREADS = 8
+TOP_THREADS = 12
 TOP_STAMPS = $(TOP_BUILD)/stamps
 
 # the platform's list is replaced on the command line, which is the only place it can be set;
