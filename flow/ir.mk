@@ -10,6 +10,9 @@ IR_TILE_SPEF ?=
 IR_TOP_SPEF ?=
 IR_TILE_RUN ?= +test=virus
 IR_TOP_RUN ?= +test=virus
+# how the top's analysis draws each macro's current: spread over the vias onto its supply pins, or pin,
+# the analysis's own one node a supply pin (scripts/ir_virus.tcl)
+IR_MACRO_MODEL ?= spread
 
 IR_PLATFORM = $(FLOW_HOME)/platforms/asap7
 IR_LIBS = $(foreach vt,L R SL,$(sort $(wildcard $(IR_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_TT_nldm_2*.lib*)))
@@ -79,7 +82,7 @@ $(IR_BUILD)/top/bumps/VDD.vsrc: $(IR_TOP_OUTLINE) flow/bcu/bumps.py
 
 $(IR_BUILD)/top/ir/power.txt: $(IR_BUILD)/top/virus.saif $(IR_BUILD)/top/bumps/VDD.vsrc $(IR_BUILD)/tile/ir/power.txt \
 		$(IR_TOP_DB) signoff/bcu.limits.toml scripts/ir_virus.tcl
-	IR_LEVEL=top IR_OUT=$(@D) IR_DB=$(IR_TOP_DB) IR_SPEF=$(IR_TOP_SPEF) IR_SDC=constraints/bcu_func.sdc \
+	IR_LEVEL=top IR_MACRO_MODEL=$(IR_MACRO_MODEL) IR_OUT=$(@D) IR_DB=$(IR_TOP_DB) IR_SPEF=$(IR_TOP_SPEF) IR_SDC=constraints/bcu_func.sdc \
 		IR_LIBS='$(IR_LIBS) $(IR_TILE_VIEWS)/bcu_tile_typ.lib $(foreach sram,$(IR_SRAMS),$(IR_PLATFORM)/lib/NLDM/$(sram).lib)' \
 		IR_SAIF=$< IR_BUMPS=$(IR_BUILD)/top/bumps IR_TILE_POWER=$(IR_BUILD)/tile/ir/power.txt \
 		IR_MACRO_LIMITS=signoff/bcu.limits.toml PLATFORM_DIR=$(IR_PLATFORM) \

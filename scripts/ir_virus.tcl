@@ -3,6 +3,11 @@ set level $::env(IR_LEVEL)
 set out $::env(IR_OUT)
 set supply 0.7
 file mkdir $out
+# how the top's analysis draws each macro's current (see below): spread or pin
+set macro_model [expr { [info exists ::env(IR_MACRO_MODEL)] && $::env(IR_MACRO_MODEL) ne "" ? $::env(IR_MACRO_MODEL) : "spread" }]
+if { $macro_model ni {spread pin} } {
+  error "ir_virus.tcl: IR_MACRO_MODEL is '$macro_model', not spread or pin"
+}
 
 # typical corner, where power is read
 foreach lib $::env(IR_LIBS) {
@@ -86,6 +91,103 @@ if { $cells_watts <= 0.0 } {
   error "ir_virus.tcl: no total in $out/power.rpt"
 }
 
+# How a macro draws its current from the top's grid. The analysis takes a macro's supply pin as one node: it
+# injects the macro's whole current at the macro's centre and splits it over the centres of the pin shapes,
+# so that each of a tile's M6 pin straps (an SRAM's M4 straps) carries its share from the middle of the macro
+# to the vias on either side. In the tile the cells draw that current all along the straps, from the M5
+# straps under every crossing, and the tile's own analysis holds its M6 pins ideal; an SRAM's array draws it
+# over its whole area. With IR_MACRO_MODEL = pin (the analysis's own model) the top's figure therefore
+# carries a lateral drop along the macros' pin straps that neither level has (on the routed top of 0eac362:
+# 11.0 mV of the 13.7 at 1.0 times virus power on VDD in tile 6, with 7.9 mV on the M7 above it). With spread
+# (the default) each macro's supply pins are taken off the grid for this analysis only, and its current is
+# drawn evenly at the vias that join its pin straps to the top's grid (M6 to M7 over a tile, M4 to M5 over
+# an SRAM), through small load terminals under each via. The database on disk is not changed.
+set macro_taps [dict create]
+set tap_count 0
+set macro_pin_layers {bcu_tile M6 fakeram_256x128 M4 fakeram7_256x32 M4 fakeram7_256x256 M4}
+if { $level eq "top" && $macro_model eq "spread" } {
+  set block [ord::get_db_block]
+  if { [$block getDbUnitsPerMicron] != 1000 } {
+    error "ir_virus.tcl: the load terminals assume 1000 database units a micron"
+  }
+  # one 0.096 um square terminal for each rail and pin layer, inside the via's enclosure, as a library read
+  # from LEF so that the timer knows the cells; written for this run into the report folder
+  set lef [open $out/ir_macro_taps.lef w]
+  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+  foreach layer {M4 M6} {
+    foreach net {VDD VSS} use {POWER GROUND} {
+      puts $lef "MACRO ir_tap_${net}_$layer\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE 0.096 BY 0.096 ;"
+      puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER $layer ;\n        RECT 0 0 0.096 0.096 ;"
+      puts $lef "    END\n  END $net\nEND ir_tap_${net}_$layer"
+    }
+  }
+  puts $lef "END LIBRARY"
+  close $lef
+  read_lef -library $out/ir_macro_taps.lef
+  foreach layer {M4 M6} {
+    foreach net {VDD VSS} {
+      if { [[ord::get_db] findMaster ir_tap_${net}_$layer] eq "NULL" } {
+        error "ir_virus.tcl: ir_tap_${net}_$layer not read from $out/ir_macro_taps.lef"
+      }
+    }
+  }
+  # the vias of each rail's grid, by the layer they stand on
+  set vias [dict create]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if { ![$sbox isVia] } {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if { $via eq "NULL" } {
+          set via [$sbox getBlockVia]
+        }
+        dict lappend vias $net,[[$via getBottomLayer] getName] \
+          [list [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }] [expr { ([$sbox yMin] + [$sbox yMax]) / 2 }]]
+      }
+    }
+  }
+  array set keys {}
+  set scene [sta::parse_scene keys]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $macro_pin_layers $master] } {
+      continue
+    }
+    set layer [dict get $macro_pin_layers $master]
+    set box [$inst getBBox]
+    # the macro's own Liberty power, which its supply pins no longer carry once they are off the grid
+    dict set macro_taps [$inst getName] liberty_w \
+      [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]
+    foreach net {VDD VSS} {
+      set names {}
+      set tap_master [[ord::get_db] findMaster ir_tap_${net}_$layer]
+      foreach site [expr { [dict exists $vias $net,$layer] ? [dict get $vias $net,$layer] : {} }] {
+        lassign $site x y
+        if { $x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax] } {
+          continue
+        }
+        set name "[$inst getName].ir_tap_${net}_[llength $names]"
+        set tap [odb::dbInst_create $block $tap_master $name]
+        $tap setOrigin [expr { $x - 48 }] [expr { $y - 48 }]
+        $tap setPlacementStatus FIRM
+        [$tap findITerm $net] connect [$block findNet $net]
+        lappend names $name
+      }
+      if { [llength $names] < 10 } {
+        error "ir_virus.tcl: only [llength $names] $net vias from $layer over [$inst getName]"
+      }
+      [$inst findITerm $net] disconnect
+      dict set macro_taps [$inst getName] $net $names
+      incr tap_count [llength $names]
+    }
+  }
+  puts "macro model: spread, $tap_count load terminals under the vias onto the pins of [dict size $macro_taps] macros"
+} else {
+  puts "macro model: $macro_model"
+}
+
 # at the top, each tile at its own virus power and each SRAM at its estimate, added to what their Liberty gives
 set macro_watts 0.0
 if { $level eq "top" } {
@@ -114,7 +216,18 @@ if { $level eq "top" } {
     set master [[$inst getMaster] getName]
     if { [dict exists $macro_power $master] } {
       set watts [dict get $macro_power $master]
-      set_pdnsim_inst_power -inst [$inst getName] -power $watts
+      if { [dict exists $macro_taps [$inst getName]] } {
+        # drawn evenly at the vias onto the macro's pins, its Liberty power included
+        set load [expr { $watts + [dict get $macro_taps [$inst getName] liberty_w] }]
+        foreach net {VDD VSS} {
+          set taps [dict get $macro_taps [$inst getName] $net]
+          foreach tap $taps {
+            set_pdnsim_inst_power -inst $tap -power [expr { $load / [llength $taps] }]
+          }
+        }
+      } else {
+        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+      }
       set macro_watts [expr { $macro_watts + $watts }]
     }
   }
@@ -151,5 +264,6 @@ puts $summary [format "total_w %.6f" [expr { $cells_watts + $macro_watts }]]
 puts $summary [format "activity_nets_pct %.2f" $coverage]
 puts $summary [format "activity_cycles %.0f" $cycles]
 puts $summary "supply_pins_joined $loose"
+puts $summary "macro_load_terminals $tap_count"
 close $summary
 puts [exec cat $out/power.txt]
