@@ -15,10 +15,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # so that even the 8.4 um wide SRAMs are crossed by both
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0 -extend_to_boundary
 
-# M8 and M9 carry the supply from the bumps: M9 under the bump columns, M8 with VDD and VSS alternating every
-# 6.25 um, so that no M7 strap carries a tile's current further than about 6 um
+# M8 and M9 carry the supply from the bumps: M9 under the bump columns, M8 across them. Neither carries a
+# signal (the top routes up to M7), so M8 is as dense as its rules allow at 1.6 um: VDD and VSS alternate every
+# 3.125 um, 1.525 um apart (wide M8 needs 1.0 um). At half that density M8 carried each column's current up to
+# 25 um sideways to the M9 straps, and with each macro's current spread over the vias onto its pins, the
+# final top of flow 0eac362 read its worst drop at 1.0 times virus power on an 8.4 um wide SRAM of the
+# scaled-residue buffer (12.8 mV on VDD, 4 to 6 mV of it on M8 beside the SRAM column); the same database
+# with this grid read 8.1 mV there, and the tiles' worst 2.35 mV instead of 3.74 (runs/ir_virus.rst)
 source $::env(BUMP_STRAPS)
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
