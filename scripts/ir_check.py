@@ -155,8 +155,13 @@ def draw_map(path, level, rail, points, boxes):
             for row in range(int(bottom / bin_um), int(top / bin_um)):
                 for column in range(int(left / bin_um), int(right / bin_um)):
                     mark(row, column, drop)
+    # a load terminal under a via onto a macro's pins (scripts/ir_virus.tcl) stands for the macro's area
+    # around it: the tiles' vias lie 5.4 um apart, so each fills the bins next to its own
     for x, y, drop, where in points:
-        mark(int(y / bin_um), int(x / bin_um), drop)
+        reach = 1 if ".ir_tap_" in where else 0
+        for row in range(int(y / bin_um) - reach, int(y / bin_um) + reach + 1):
+            for column in range(int(x / bin_um) - reach, int(x / bin_um) + reach + 1):
+                mark(row, column, drop)
 
     margin = 6
     width = max(columns * zoom + 2 * margin, 330)
