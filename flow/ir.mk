@@ -91,3 +91,35 @@ $(IR_BUILD)/top/ir/power.txt: $(IR_BUILD)/top/virus.saif $(IR_BUILD)/top/bumps/V
 # damaged copies of both levels' results, each of which the check must refuse
 ir-virus-selftest: $(IR_BUILD)/top/ir/power.txt $(IR_BUILD)/tile/ir/power.txt
 	$(IR_PYTHON) scripts/ir_check.py --level top --ir $(<D) --tile $(IR_BUILD)/tile/ir --self-test $(IR_BUILD)/selftest
+
+# a grid trial: the routed top with its grid built again from another version of the grid script, for the
+# IR analysis only (scripts/ir_grid_trial.tcl); then, for example,
+#   make ir-virus-top IR_BUILD=build/ir_trial IR_TOP_DB=build/ir_trial/trial.odb IR_TOP_SPEF=...
+IR_TRIAL_SOURCE ?= build/top/eco.odb
+IR_TRIAL_PDN ?= flow/bcu/pdn.tcl
+IR_TRIAL_DB ?= build/ir_trial/trial.odb
+.PHONY: ir-grid-trial
+ir-grid-trial: $(IR_TRIAL_DB)
+$(IR_TRIAL_DB): $(IR_TRIAL_SOURCE) $(IR_TRIAL_PDN) scripts/ir_grid_trial.tcl $(IR_TOP_OUTLINE) flow/bcu/bumps.py
+	mkdir -p $(@D)/bumps
+	$(IR_PYTHON) flow/bcu/bumps.py --outline $(IR_TOP_OUTLINE) --out $(@D)/bumps > /dev/null
+	BUMP_STRAPS=$(@D)/bumps/straps.tcl IR_TRIAL_SOURCE=$(IR_TRIAL_SOURCE) IR_TRIAL_PDN=$(IR_TRIAL_PDN) IR_TRIAL_DB=$@ \
+		$(IR_OPENROAD) scripts/ir_grid_trial.tcl > $(@D)/trial.log 2>&1 || (tail -5 $(@D)/trial.log; exit 1)
+
+
+# setup and hold of a routed top on its own extraction, mode func at SS and FF, so that a grid trial is timed
+# as its database stands: make ir-trial-timing IR_TIMING_DB=... IR_TIMING_OUT=...
+IR_TIMING_DB ?= $(IR_TRIAL_DB)
+IR_TIMING_OUT ?= $(dir $(IR_TRIAL_DB))timing
+.PHONY: ir-trial-timing
+ir-trial-timing: $(IR_TIMING_DB) scripts/extract_spef.tcl $(TOP_CONFIG)/report_stage.tcl
+	mkdir -p $(IR_TIMING_OUT)
+	rm -f $(IR_TIMING_OUT)/*.line
+	X_DB=$(IR_TIMING_DB) X_SPEF=$(IR_TIMING_OUT)/extracted.spef PLATFORM_DIR=$(IR_PLATFORM) \
+		$(IR_OPENROAD) scripts/extract_spef.tcl > $(IR_TIMING_OUT)/extract.log 2>&1
+	for corner in SS FF; do \
+	  $(TOP_SCRIPT_ENV) TOP_STAGE_DB=$(IR_TIMING_DB) TOP_PARASITICS=$(abspath $(IR_TIMING_OUT))/extracted.spef \
+	    TOP_MODE=func TOP_CORNER=$$corner TOP_REPORT=$(IR_TIMING_OUT) \
+	    $(IR_OPENROAD) $(TOP_CONFIG)/report_stage.tcl > $(IR_TIMING_OUT)/func.$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(IR_TIMING_OUT)/*.line
