@@ -181,8 +181,13 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
    * - C7
      - The top's IR drop at 1.25 times virus power had been measured only on a placed top.
      - Measured on the routed top after the third ECO round of the second rebuild, 2.586% VSS with the tile's
-       drop against 3%. No fix.
-     - make ir-virus-top on build/top/eco.odb, runs/ir_virus.rst
+       drop against 3%. Most of the hot spot over the tiles was the analysis's one node a macro pin; the
+       analysis now draws each macro's current at the vias onto its pins, which shows the real hot spots
+       (the narrow SRAM column, VDD 2.676%; clock buffers beside it). M8, which carries no signal, is twice
+       as dense in the main flow's grid: the trial on the same database reads 1.831% VDD and 1.529% VSS with
+       setup unchanged and hold within 0.5 ps. The rebuild with that grid is not yet measured.
+     - make ir-virus-top on build/top/eco.odb (both models), make ir-grid-trial and ir-trial-timing,
+       runs/ir_virus.rst (Macro current model and a denser M8 grid)
    * - C8
      - The ECO stage stopped on a pin without an access point.
      - New cells keep a free site on each side, a cell whose pin has no access point is moved, and a second
@@ -199,6 +204,8 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
      - The ECO sets the library's limit on the design and buffers those wires; a second round replaces
        every delay cell that the first took as a repeater by a buffer, and a third mends the one hold miss
        that this routing left by a slower Vt. Slew passes (worst 276.2 ps at SS) and flat timing passes.
-       The main flow's SDC does not carry the limit yet, so the first ECO round still meets 204 such pins.
+       The main flow's SDC carries the limit since commit 77857f9, so that the flow's own slew repair meets
+       it; its rebuild from a clean checkout gave 84 slew repairs after global routing (119 before) and is not
+       yet through the ECO.
      - whole sign-off run with --record after the third ECO round (flow 0eac362), make flat-timing,
        runs/closure.rst

@@ -111,3 +111,120 @@ IR_TOP_SPEF=build/top/eco.spef``, the tile's part carried over from build/ir_eco
 The figures equal the second round's: 26 resized repeaters and one Vt swap do not move the drop. The maps
 ir/top_vdd_eco.png and ir/top_vss_eco.png are now this run's. No IR fix was made.
 
+
+Macro current model and a denser M8 grid
+========================================
+
+**How the analysis fed a macro.** OpenROAD's grid analysis takes each supply pin of a macro as one node at the
+macro's mean pin position, joined to the centre of every pin shape, and injects the macro's whole current
+there. A tile's M6 pins are straps across its width, so in that model each strap carried its share from the
+middle of the tile along the strap to the vias onto the top's M7. The layers of the final top (flow 0eac362,
+the model above, 1.0 times virus power, 10 um bins, dumped from the analysis's drop maps) show it over tile
+6's centre column (x = 210 to 220 um, y = 480 to 490 um):
+
+::
+
+    layer   M9    M8    M7    M6 (tile pins)
+    mV      3.8   4.0   6.7   11.0          centre column of tile 6, VDD
+    mV      1.7   1.8   2.2    2.3          10 um to the left of it (x = 200 to 210 um)
+
+In the tile the cells draw that current along the whole strap, from the M5 straps under every crossing, and
+the tile's own analysis holds its M6 pins ideal: the lateral drop along the pins belongs to neither level,
+and it was most of the hot spot "over the tiles" of the records above. An SRAM's M4 pin straps were fed the
+same way.
+
+**The model now** (commit 71f24ea, ``IR_MACRO_MODEL = spread``, the default; ``pin`` gives the old one): each
+macro is taken off the grid for the analysis only, and its current is drawn evenly at the vias that join its
+pin straps to the top's grid, through small load terminals on the pin layer under each via: the M6 to M7
+vias over a tile (242 for VDD and 253 for VSS in each), the M4 to M5 vias over an SRAM, 29,368 in all. An
+SRAM's terminals carry its Liberty power and the estimate of [power.macro_mw], as before. The database on
+disk is not changed. With it, the final top reads (``make ir-virus-top IR_BUILD=build/ir_spread
+IR_TOP_SPEF=build/top/eco.spef`` on build/top/eco.odb of flow 0eac362):
+
+::
+
+    rail   level_mV  level_%  share_%  tile_mV  total_mV  total_% result  worst at
+    VDD       16.04    2.291    2.375     2.70     18.73    2.676   pass  u_scaled_buffer.bank\[0\].u_sram.u_macro.ir_tap_VDD_0 (90.22, 296.78)
+    VSS       10.50    1.501    2.375     2.69     13.19    1.884   pass  clkbuf_6_4__f_clk_regs (43.47, 278.64)
+
+and with the denser M8 grid below (the grid trial, build/ir_m8):
+
+::
+
+    rail   level_mV  level_%  share_%  tile_mV  total_mV  total_% result  worst at
+    VDD       10.12    1.446    2.375     2.70     12.82    1.831   pass  u_scaled_buffer.bank\[1\].u_sram.u_macro.ir_tap_VDD_0 (90.22, 350.78)
+    VSS        8.02    1.146    2.375     2.69     10.71    1.529   pass  clkbuf_4_15_0_clk_regs (302.83, 308.88)
+
+The tiles now read at most 4.7 mV (VDD) and 5.3 mV (VSS) at 1.25 times, and the real hot spots show:
+
+1. VDD at the two 8.4 um wide SRAMs of the scaled-residue buffer (x = 83 to 91 um, y = 255 to 351 um), 16.0 mV:
+   each is crossed by one or two M7 straps of each rail, fed from M8 straps 12.5 um apart; at 1.0 times the
+   M8 straps beside the SRAM column read 4 to 6 mV against 2.3 to 2.6 mV on the nearest M9 straps, about
+   30 um away.
+2. VSS at the top's register-tree clock buffers beside that column (clkbuf_6_4__f_clk_regs, 10.5 mV).
+3. The stacks of clock delay buffers in front of each tile's clock pin (clkdelay_56 and 57 at tile 5's,
+   9.7 mV on VDD), of which 3.5 mV (at 1.0 times) lies below M6 in the stack itself.
+
+**Fix: M8 twice as dense** (commit cd1690c, flow/bcu/pdn.tcl). M8 carries no signal (the top routes up to M7),
+so its straps now alternate VDD and VSS every 3.125 um (1.6 um wide, 1.525 um apart; wide M8 needs 1.0 um)
+instead of every 6.25 um. Judged on the same routed database with only its grid built again from the new
+script (``make ir-grid-trial IR_TRIAL_DB=build/ir_m8/trial.odb``, scripts/ir_grid_trial.tcl; cells, signal
+wires and the activity unchanged), then ``make ir-virus-top IR_BUILD=build/ir_m8 IR_TOP_DB=build/ir_m8/trial.odb
+IR_TOP_SPEF=build/top/eco.spef``. Timing of each database on its own extraction (OpenRCX with the platform's
+rules, flow/bcu/report_stage.tcl, mode func), since the new straps add coupling above the M7 signal wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database (flow 0eac362's final top)
+     - VDD total at 1.25 x
+     - VSS total at 1.25 x
+     - worst point
+     - setup SS
+     - hold SS
+     - hold FF
+   * - grid of 0eac362, old macro model
+     - 16.43 mV (2.347%)
+     - 18.10 mV (2.586%)
+     - tile 6 and tile 1 pin nodes
+     - +2.8 ps
+     - +3.6 ps
+     - +4.3 ps
+   * - grid of 0eac362, spread model
+     - 18.73 mV (2.676%)
+     - 13.19 mV (1.884%)
+     - scaled-residue SRAM 0 (VDD), clock buffer beside it (VSS)
+     - +2.8 ps
+     - +3.6 ps
+     - +4.3 ps
+   * - M8 twice as dense, spread model
+     - 12.82 mV (1.831%)
+     - 10.71 mV (1.529%)
+     - scaled-residue SRAM 1 (VDD), a register-tree clock buffer on the output side (VSS)
+     - +2.9 ps
+     - +3.1 ps
+     - +4.4 ps
+
+The setup and hold figures are ``make ir-trial-timing`` on each database (build/ir_spread/timing for the
+first two rows, which are the same database, build/ir_m8/timing for the third); sign-off read +2.8, +3.6 and
++4.4 ps on the first. Setup at FF: +171.2 and +170.5 ps. The denser M8 costs up to 0.5 ps of hold
+at SS and leaves setup as it was. Over the tiles the top's worst drop at 1.25 times falls from 4.68 to 2.93 mV
+(VDD) and from 5.26 to 3.12 mV (VSS). Maps, both rails: ir/top_vdd_spread.png, ir/top_vss_spread.png (spread
+model, grid of 0eac362) and ir/top_vdd_m8.png, ir/top_vss_m8.png (the grid trial).
+
+What stays, and why:
+
+- These "after" figures are a trial on the old layout. The flow of cd1690c builds the grid from the floorplan
+  on, and its rebuild from a clean checkout had reached detailed routing at this record; its own figures
+  replace the trial's once it is routed. Global routing of that rebuild gave the same figures as the same
+  flow without the grid change (setup -2.0 ps, hold +19.8 ps, no overflow), as M8 is no routing layer.
+- The SRAM column stays the worst VDD point. A scratch trial with M7 straps every 2.16 um over the SRAMs
+  lowered it further, but those straps take M7 tracks from the routing over the SRAM column, and the trial's
+  grid was not kept, so its figures are not recorded here.
+- The delay-buffer stacks at the tiles' clock pins are not spread: they set the tiles' clock latency that
+  the top's tree is balanced to (flat skew 93.6 ps of 100 at SS), and moving them is left to a rebuild that
+  can judge the skew.
+- The tile is unchanged: its worst points (2.70 mV VDD, 2.69 mV VSS at 1.25 times, clock buffers of its
+  register tree) are 0.39% of 0.7 V against its 0.625% share.
+- The sum adds the tile's worst drop to the top's worst point wherever that lies, as before, which counts the
+  tile's drop at an SRAM too.

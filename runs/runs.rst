@@ -405,3 +405,37 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0
      - 4,197
      - release.rst
+   * - IR at 1.25 x virus power on the final top of 0eac362, each macro's current at the vias onto its pins (make ir-virus-top, build/ir_spread; timing by make ir-trial-timing)
+     - bcu
+     - 39cf16f
+     - IR 2.676% VDD, 1.884% VSS with the tile (one node a pin: 2.347%, 2.586%)
+     - +2.8
+     - 0
+     - +3.6 (SS), +4.3 (FF)
+     - 
+     - 
+     - 
+     - ir_virus.rst
+   * - grid trial: the same database with M8 twice as dense (make ir-grid-trial, build/ir_m8; flow/bcu/pdn.tcl of cd1690c)
+     - bcu
+     - 39cf16f
+     - IR 1.831% VDD, 1.529% VSS with the tile
+     - +2.9
+     - 0
+     - +3.1 (SS), +4.4 (FF)
+     - 
+     - 
+     - 
+     - ir_virus.rst
+   * - make top-eco from a clean checkout of cd1690c (flow SDC with the design slew limit, denser M8), the tile of 70f98f9's clean run: to global route
+     - bcu
+     - 39cf16f
+     - global route (84 slew repairs, 362 hold buffers)
+     - -2.0
+     - -2.3
+     - +19.8 (FF), +37.2 (SS)
+     - 0
+     - 
+     - 
+     - ir_virus.rst
+

@@ -18,9 +18,16 @@ that the second round's routing left, with no wire changed. The whole sign-off r
 `--record` gives SIGNOFF PASS bcu (30 checks, drc, lvs and routing among them; flow of commit 0eac362).
 The release run of that database with the release bars gives SIGNOFF PASS bcu (31 checks, the record
 among them; runs/release.rst). Both databases were built in this work tree from committed flow files, not
-by `make signoff` from a clean checkout, which has not been run. No IR hot-spot fix has been made (the drop
-passes without one), and the main flow's SDC does not yet carry the slew limit on the tiles' input pins
-that the ECO's first round repairs.
+by `make signoff` from a clean checkout.
+
+Since that sign-off the main flow has changed in three places, and its figures below still come from flow
+0eac362: the flow's SDC sets the library's 320 ps slew limit on the design, so that the flow's own slew repair
+meets it at the tiles' input pins (77857f9); the top runs at 12 threads (0b9312f); and the grid's M8 straps,
+which carry no signal, are twice as dense (cd1690c), after the IR analysis was corrected to draw each macro's
+current at the vias onto its pins instead of at one node a pin (71f24ea, runs/ir_virus.rst). A rebuild of the
+top with that flow by `make top-eco` and `make signoff` from a clean checkout (the tile's part of it passed
+earlier from the same tile flow, runs/release.rst) was in detailed routing at this writing; the top of the
+current flow is not yet signed off.
 
 ## Targets and results
 
@@ -37,7 +44,7 @@ own, on the routed tile; top figures are from the flow as named.
 | setup at 1.2 GHz, top | closed in every mode | +2.8 ps at SS (the tables' broadcast write data into table 7's collar), +114.7 at TT, +171.2 at FF; shift +636.1 | signoff run --record after the third ECO round (RTL 39cf16f, flow 0eac362), runs/closure.rst |
 | hold, top | closed at SS and FF | +3.6 ps at SS, +7.4 at TT, +4.4 at FF | signoff run --record after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
 | slew and load, top | 320 ps slew and the library's load limits on every pin | pass: worst 276.2 ps at SS, 13.68 fF (limit 23.04 fF) | signoff run --record after the third ECO round (39cf16f, 0eac362) |
-| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after the third ECO round with the tile 2.347% VDD, 2.586% VSS | make ir-virus-top on build/top/eco.odb (39cf16f, flow 0eac362), runs/ir_virus.rst |
+| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after the third ECO round with the tile, macros' current at the vias onto their pins: 2.676% VDD (the scaled-residue SRAM column), 1.884% VSS; with each macro at one node a pin (the analysis's own model) 2.347% and 2.586%; the same database with the denser M8 grid of cd1690c (a grid trial, not a rebuild): 1.831% and 1.529% | make ir-virus-top on build/top/eco.odb (39cf16f, flow 0eac362) with IR_MACRO_MODEL spread and pin; make ir-grid-trial; runs/ir_virus.rst |
 | clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed, 21.1 ps flat); top flat with each tile's SPEF 93.6 ps at SS, 67.6 ps at FF | runs/tile_route.rst; make flat-timing after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
 | flat timing, top with each tile's netlist and SPEF | closed | pass: setup +2.8 ps at SS, hold +5.6 ps SS, +4.3 ps FF | make flat-timing after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
 | SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.5% (after the ECO, the flow's count) | runs/tile_route.rst; build/top/eco/summary.txt (0eac362) |
@@ -79,6 +86,10 @@ Verilog, KLayout and Python 3.11.
                         # place; then hold misses left by that routing mended by a slower Vt, no wire changed
     make signoff        # both levels from a clean checkout, each sign-off run and the project's own checks:
                         # scan shift simulation, four-state reset check, flat timing, level targets, IR maps
+    make ir-virus-top   # IR at 1.25 x virus power on the top with the tile's drop added; IR_MACRO_MODEL=pin
+                        # feeds each macro at one node a pin, as the analysis itself does
+    make ir-grid-trial  # a routed top with its grid built again from IR_TRIAL_PDN, for the IR analysis only;
+                        # make ir-trial-timing times a database on its own extraction (func, SS and FF)
 
 build/ holds every generated file and is never committed.
 
