@@ -165,10 +165,21 @@ The chip's own grid and package are outside this budget. The measured drops are:
      - 2.38%
      - 2.65%
      - runs/ir_virus.rst
-   * - top, routed after the third ECO round (RTL 39cf16f), with the tile's drop added
+   * - top, routed after the third ECO round (RTL 39cf16f), with the tile's drop added, each macro fed at
+       one node a supply pin (the analysis's own model)
      - 1.25 times virus power, 312.0 mW at 1.0 times
      - 2.347%
      - 2.586%
+     - runs/ir_virus.rst
+   * - the same, each macro's current drawn at the vias onto its pins (the project's model since 71f24ea)
+     - 1.25 times virus power, 312.0 mW at 1.0 times
+     - 2.676%
+     - 1.884%
+     - runs/ir_virus.rst
+   * - the same database with the denser M8 grid of the current flow (a grid trial, not a rebuild)
+     - 1.25 times virus power, 312.0 mW at 1.0 times
+     - 1.831%
+     - 1.529%
      - runs/ir_virus.rst
    * - top, placed, estimated power map (estimate)
      - tiles at 15 mW, SRAMs at their estimates, top cells at activity 0.5
@@ -187,8 +198,10 @@ The chip's own grid and package are outside this budget. The measured drops are:
      - runs/top_eco.rst
 
 The drop at virus power is measured on the routed tile and on the routed top of the second rebuild after
-the third ECO round, each level's netlist simulated through its own virus run, and the two drops are added
-(2.586% on VSS against 3%).
+the third ECO round, each level's netlist simulated through its own virus run, and the two drops are added.
+With each macro's current drawn where its pins meet the top's grid, the worst point is the column of 8.4 um
+wide SRAMs of the scaled-residue buffer (2.676% on VDD against 3%); the current flow's grid, with twice as
+many M8 straps, reads 1.831% on the same layout. The current flow's own routed top has not been measured yet.
 The top's figures rest on the specification's SRAM power estimates and count each tile at the power of its
 own run, so they are estimates in that respect.
 
@@ -465,7 +478,9 @@ Estimates and open figures
      - the tile as its Liberty model, without its internal paths
      - estimate, flat timing differs (below)
    * - top IR at 1.25 times virus power
-     - the routed top after the third ECO round, with the tile's drop added: 2.347% VDD, 2.586% VSS
+     - the routed top after the third ECO round, with the tile's drop added: 2.676% VDD, 1.884% VSS with
+       each macro's current at the vias onto its pins (2.347%, 2.586% at one node a pin); 1.831% and 1.529%
+       with the current flow's grid on the same layout
      - met (runs/ir_virus.rst)
    * - top setup and hold
      - sign-off after the third ECO round: setup +2.8 ps at SS, hold +3.6 ps at SS and +4.4 ps at FF
