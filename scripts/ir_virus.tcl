@@ -97,8 +97,9 @@ if { $cells_watts <= 0.0 } {
 # to the vias on either side. In the tile the cells draw that current all along the straps, from the M5
 # straps under every crossing, and the tile's own analysis holds its M6 pins ideal; an SRAM's array draws it
 # over its whole area. With IR_MACRO_MODEL = pin (the analysis's own model) the top's figure therefore
-# carries a lateral drop along the macros' pin straps that neither level has (on the routed top of 0eac362:
-# 11.0 mV of the 13.7 at 1.0 times virus power on VDD in tile 6, with 7.9 mV on the M7 above it). With spread
+# carries a lateral drop along the macros' pin straps that neither level has (on the routed top of 0eac362 at
+# 1.0 times virus power: 11.0 mV on VDD at tile 6's supply node, 6.7 mV on the M7 straps over the middle of
+# the tile and 2.2 mV on those 10 um beside it). With spread
 # (the default) each macro's supply pins are taken off the grid for this analysis only, and its current is
 # drawn evenly at the vias that join its pin straps to the top's grid (M6 to M7 over a tile, M4 to M5 over
 # an SRAM), through small load terminals under each via. The database on disk is not changed.
