@@ -115,6 +115,12 @@ repair_design -verbose
 # that they change: without a global route in the session, buffering and pin swaps crashed (signal 11 in
 # GlobalRouter::getPinGridPositions and addDirtyNet), and with one, routed nets had no usable route
 # (RSZ-0074, "found route to 1 pins, expected 5")
+# the global router's net tables, which its callback reads on every resize: on the rebuild of flow cd1690c,
+# whose slew repair above had nothing to do and so never opened a global-route session, repair_timing
+# crashed at its first resize (signal 11 in GRouteDbCbk::instItermsDirty, from swapMaster). An empty
+# incremental session fills them; no net is routed by it
+global_route -start_incremental
+global_route -end_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
