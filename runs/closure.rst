@@ -592,3 +592,30 @@ The mutant survivors (top 14, top 96, tile 93) are each shown unobservable under
 stimulus in its verification section. The interface manual now states the group interval at every N below
 2 * COLS, and the virus runs at N = 4 and 5 check it and pass. They run by hand, since the bench list holds
 its maximum of twelve runs. N = 4 and 5 were added to short_n.
+
+Rebuild of the current flow from a clean checkout (flow cd1690c and 151d0bb)
+============================================================================
+
+The flow of cd1690c differs from 0eac362's in the design-wide slew limit of the flow's SDC (C10), the grid's
+denser M8 (class 7, runs/ir_virus.rst) and twelve threads for the top. A clone of the repository whose build
+folder started empty (the tile's stages were built there by ``make signoff`` at 70f98f9 and their inputs are
+unchanged, so make kept them) ran ``make top-eco`` and then ``make signoff``, from the top's synthesis
+database on (the SDC changed; the synthesis netlist did not).
+
+- Placement, tree and global routing: the same figures as the same flow without the M8 change, as M8 is no
+  routing layer: setup -2.0 ps at SS, hold +19.8 ps at FF and +37.2 ps at SS, no overflow; the repair after
+  global routing met 84 slew misses (119 on the second rebuild of 0eac362's flow).
+- Detailed routing: 0 violations after 90 minutes at twelve threads.
+- Routed, before the ECO (make ir-trial-timing on its final database, TOP_TILE_VIEWS of that build): setup
+  -8.9 ps at SS on 4 endpoints (TNS -22.3 ps; the second rebuild read -16.7 ps), hold -24.3 ps at SS on one
+  endpoint (table 7's collar into west_const[504]) and -6.8 ps at FF. The tree reaches table 7's collar flops
+  early (484.8 ps at SS against 656.9 ps for the latest top pin), and this report's flat figure, which counts
+  the tiles' registers from their views, reads 112.2 ps at SS (91.5 ps on the second rebuild before its ECO);
+  make flat-timing, which judges the target, has not been run on it.
+- ECO round 1: on this database ``repair_timing`` crashed at its first resize (signal 11 in
+  GRouteDbCbk::instItermsDirty, from swapMaster). Its slew repair, which ran first, had nothing to do: the
+  ECO met 0 pins over their slew limit at its start, where the second rebuild's first round had met 204 tile
+  pins, so no global-route session had been opened to fill the router's net tables that the callback reads.
+  Commit 151d0bb opens and closes an empty incremental session before the timing repair; a trial of that
+  script on this database sized 6 cells (setup +9.6 ps, hold +5.6 ps on the SPEF, 0 slew or load misses)
+  and went on to routing. The stage was started again with it and had not finished at this record.

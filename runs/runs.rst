@@ -438,4 +438,15 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - ir_virus.rst
+   * - the same clean-checkout rebuild (cd1690c), routed, before the ECO (make ir-trial-timing on its final database)
+     - bcu
+     - 39cf16f
+     - detailed route, 0 violations (90 min, 12 threads)
+     - -8.9
+     - -22.3
+     - -24.3 (SS, one endpoint), -6.8 (FF)
+     - 
+     - 
+     - 
+     - closure.rst
 
