@@ -26,8 +26,9 @@ meets it at the tiles' input pins (77857f9); the top runs at 12 threads (0b9312f
 which carry no signal, are twice as dense (cd1690c), after the IR analysis was corrected to draw each macro's
 current at the vias onto its pins instead of at one node a pin (71f24ea, runs/ir_virus.rst). A rebuild of the
 top with that flow by `make top-eco` and `make signoff` from a clean checkout (the tile's part of it passed
-earlier from the same tile flow, runs/release.rst) was in detailed routing at this writing; the top of the
-current flow is not yet signed off.
+earlier from the same tile flow, runs/release.rst) routed the top with 0 violations; its first ECO round
+crashed in the timing repair on that database, which 151d0bb mends, and the ECO was running again at this
+writing (runs/closure.rst, Rebuild of the current flow). The top of the current flow is not yet signed off.
 
 ## Targets and results
 
