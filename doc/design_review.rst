@@ -185,7 +185,8 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
        analysis now draws each macro's current at the vias onto its pins, which shows the real hot spots
        (the narrow SRAM column, VDD 2.676%; clock buffers beside it). M8, which carries no signal, is twice
        as dense in the main flow's grid: the trial on the same database reads 1.831% VDD and 1.529% VSS with
-       setup unchanged and hold within 0.5 ps. The rebuild with that grid is not yet measured.
+       setup unchanged and hold within 0.5 ps. The rebuild with that grid, routed before its ECO, reads 1.825%
+       VDD and 1.849% VSS (a stack of clock delay buffers).
      - make ir-virus-top on build/top/eco.odb (both models), make ir-grid-trial and ir-trial-timing,
        runs/ir_virus.rst (Macro current model and a denser M8 grid)
    * - C8

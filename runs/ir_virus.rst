@@ -228,3 +228,21 @@ What stays, and why:
   register tree) are 0.39% of 0.7 V against its 0.625% share.
 - The sum adds the tile's worst drop to the top's worst point wherever that lies, as before, which counts the
   tile's drop at an SRAM too.
+
+**The rebuilt top with the new grid.** The current flow's rebuild from a clean checkout (runs/closure.rst,
+Rebuild of the current flow), routed and before its ECO, measured the same way (``make ir-virus-top
+IR_BUILD=build/ir_clean`` with IR_TOP_DB, IR_TOP_SPEF, IR_TOP_OUTLINE, IR_TILE_DB and IR_TILE_VIEWS of that
+build; its own netlist simulated through the virus run):
+
+::
+
+    rail   level_mV  level_%  share_%  tile_mV  total_mV  total_% result  worst at
+    VDD       10.08    1.439    2.375     2.70     12.77    1.825   pass  u_scaled_buffer.bank\[1\].u_sram.u_macro.ir_tap_VDD_0 (90.22, 350.78)
+    VSS       10.26    1.465    2.375     2.69     12.94    1.849   pass  clkdelay_38 (302.83, 312.12)
+
+VDD matches the trial (1.825% against 1.831%). VSS is worse than the trial's 1.529%: its worst point is now
+a stack of clock delay buffers in front of a tile's clock pin on the east side of the column, the third kind
+of hot spot above, which this rebuild's tree placed differently. Timing of that database before the ECO:
+setup -8.9 ps and hold -24.3 ps at SS (runs/closure.rst), for the ECO. Maps: ir/top_vdd_rebuilt.png,
+ir/top_vss_rebuilt.png. The figures of its final database after the ECO are still to come.
+

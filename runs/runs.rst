@@ -449,4 +449,15 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - closure.rst
+   * - IR at 1.25 x virus power on that rebuild, routed, before the ECO (make ir-virus-top, build/ir_clean)
+     - bcu
+     - 39cf16f
+     - IR 1.825% VDD, 1.849% VSS with the tile
+     - -8.9
+     - -22.3
+     - -24.3 (SS), -6.8 (FF)
+     - 
+     - 
+     - 
+     - ir_virus.rst
 

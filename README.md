@@ -45,7 +45,7 @@ own, on the routed tile; top figures are from the flow as named.
 | setup at 1.2 GHz, top | closed in every mode | +2.8 ps at SS (the tables' broadcast write data into table 7's collar), +114.7 at TT, +171.2 at FF; shift +636.1 | signoff run --record after the third ECO round (RTL 39cf16f, flow 0eac362), runs/closure.rst |
 | hold, top | closed at SS and FF | +3.6 ps at SS, +7.4 at TT, +4.4 at FF | signoff run --record after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
 | slew and load, top | 320 ps slew and the library's load limits on every pin | pass: worst 276.2 ps at SS, 13.68 fF (limit 23.04 fF) | signoff run --record after the third ECO round (39cf16f, 0eac362) |
-| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after the third ECO round with the tile, macros' current at the vias onto their pins: 2.676% VDD (the scaled-residue SRAM column), 1.884% VSS; with each macro at one node a pin (the analysis's own model) 2.347% and 2.586%; the same database with the denser M8 grid of cd1690c (a grid trial, not a rebuild): 1.831% and 1.529% | make ir-virus-top on build/top/eco.odb (39cf16f, flow 0eac362) with IR_MACRO_MODEL spread and pin; make ir-grid-trial; runs/ir_virus.rst |
+| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; routed top after the third ECO round with the tile, macros' current at the vias onto their pins: 2.676% VDD (the scaled-residue SRAM column), 1.884% VSS; with each macro at one node a pin (the analysis's own model) 2.347% and 2.586%; the same database with the denser M8 grid of cd1690c (a grid trial, not a rebuild): 1.831% and 1.529%; the current flow's rebuild from a clean checkout, routed before its ECO: 1.825% VDD, 1.849% VSS (a clock delay stack) | make ir-virus-top on build/top/eco.odb (39cf16f, flow 0eac362) with IR_MACRO_MODEL spread and pin; make ir-grid-trial; runs/ir_virus.rst |
 | clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (routed, 21.1 ps flat); top flat with each tile's SPEF 93.6 ps at SS, 67.6 ps at FF | runs/tile_route.rst; make flat-timing after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
 | flat timing, top with each tile's netlist and SPEF | closed | pass: setup +2.8 ps at SS, hold +5.6 ps SS, +4.3 ps FF | make flat-timing after the third ECO round (39cf16f, 0eac362), runs/closure.rst |
 | SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.5% (after the ECO, the flow's count) | runs/tile_route.rst; build/top/eco/summary.txt (0eac362) |
