@@ -20,14 +20,15 @@ The release run of that database with the release bars gives SIGNOFF PASS bcu (3
 among them; runs/release.rst). Both databases were built in this work tree from committed flow files, not
 by `make signoff` from a clean checkout.
 
-Since that sign-off the main flow has changed in three places, and its figures below still come from flow
+Since that sign-off the main flow has changed in four places, and its figures below still come from flow
 0eac362: the flow's SDC sets the library's 320 ps slew limit on the design, so that the flow's own slew repair
 meets it at the tiles' input pins (77857f9); the top runs at 12 threads (0b9312f); and the grid's M8 straps,
 which carry no signal, are twice as dense (cd1690c), after the IR analysis was corrected to draw each macro's
 current at the vias onto its pins instead of at one node a pin (71f24ea, runs/ir_virus.rst). A rebuild of the
 top with that flow by `make top-eco` and `make signoff` from a clean checkout (the tile's part of it passed
 earlier from the same tile flow, runs/release.rst) routed the top with 0 violations; its first ECO round
-crashed in the timing repair on that database, which 151d0bb mends, and the ECO was running again at this
+crashed in the timing repair on that database, which the fourth change (151d0bb, an empty incremental
+global-route session before it) mends, and the ECO was running again at this
 writing (runs/closure.rst, Rebuild of the current flow). The top of the current flow is not yet signed off.
 
 ## Targets and results
