@@ -4,14 +4,16 @@
 
 SIGNOFF_LOGS = build/signoff-logs
 SIGNOFF_JOBS ?= 8
+# further arguments for both runs, for example --record after a change that moves the recorded figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-tile signoff-top
 
 signoff-tile: $(TILE_BUILD)/final.odb $(TILE_VIEW_DIR)/bcu_tile.lef
-	signoff run signoff/bcu_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bcu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: top-eco
-	signoff run signoff/bcu.toml -j $(SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_VIEWS)
+	signoff run signoff/bcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D tile_views=$(TOP_TILE_VIEWS)
 
 # the scan shift and the IR maps need the final netlists and databases that the runs above leave
 SIGNOFF_OWN = tile-check top-check top-power-check scan-sim-tile scan-sim-top xcheck checks ir-virus-tile ir-virus-top

@@ -88,6 +88,7 @@ Verilog, KLayout and Python 3.11.
                         # place; then hold misses left by that routing mended by a slower Vt, no wire changed
     make signoff        # both levels from a clean checkout, each sign-off run and the project's own checks:
                         # scan shift simulation, four-state reset check, flat timing, level targets, IR maps
+                        # (SIGNOFF_ARGS=--record passes the flag to both sign-off runs)
     make ir-virus-top   # IR at 1.25 x virus power on the top with the tile's drop added; IR_MACRO_MODEL=pin
                         # feeds each macro at one node a pin, as the analysis itself does
     make ir-grid-trial  # a routed top with its grid built again from IR_TRIAL_PDN, for the IR analysis only;
