@@ -82,11 +82,34 @@ $(IR_BUILD)/top/bumps/VDD.vsrc: $(IR_TOP_OUTLINE) flow/bcu/bumps.py
 
 $(IR_BUILD)/top/ir/power.txt: $(IR_BUILD)/top/virus.saif $(IR_BUILD)/top/bumps/VDD.vsrc $(IR_BUILD)/tile/ir/power.txt \
 		$(IR_TOP_DB) signoff/bcu.limits.toml scripts/ir_virus.tcl
-	IR_LEVEL=top IR_MACRO_MODEL=$(IR_MACRO_MODEL) IR_OUT=$(@D) IR_DB=$(IR_TOP_DB) IR_SPEF=$(IR_TOP_SPEF) IR_SDC=constraints/bcu_func.sdc \
-		IR_LIBS='$(IR_LIBS) $(IR_TILE_VIEWS)/bcu_tile_typ.lib $(foreach sram,$(IR_SRAMS),$(IR_PLATFORM)/lib/NLDM/$(sram).lib)' \
-		IR_SAIF=$< IR_BUMPS=$(IR_BUILD)/top/bumps IR_TILE_POWER=$(IR_BUILD)/tile/ir/power.txt \
-		IR_MACRO_LIMITS=signoff/bcu.limits.toml PLATFORM_DIR=$(IR_PLATFORM) \
+	IR_OUT=$(@D) IR_DB=$(IR_TOP_DB) $(IR_TOP_ENV) \
 		$(IR_OPENROAD) scripts/ir_virus.tcl > $(IR_BUILD)/top/ir.log 2>&1 || (tail -5 $(IR_BUILD)/top/ir.log; exit 1)
+
+# the top's analysis but for its database and output folder
+IR_TOP_ENV = IR_LEVEL=top IR_MACRO_MODEL=$(IR_MACRO_MODEL) IR_SPEF=$(IR_TOP_SPEF) IR_SDC=constraints/bcu_func.sdc \
+	IR_LIBS='$(IR_LIBS) $(IR_TILE_VIEWS)/bcu_tile_typ.lib $(foreach sram,$(IR_SRAMS),$(IR_PLATFORM)/lib/NLDM/$(sram).lib)' \
+	IR_SAIF=$(IR_BUILD)/top/virus.saif IR_BUMPS=$(IR_BUILD)/top/bumps IR_TILE_POWER=$(IR_BUILD)/tile/ir/power.txt \
+	IR_MACRO_LIMITS=signoff/bcu.limits.toml PLATFORM_DIR=$(IR_PLATFORM)
+
+# the spread model's guard seen to fail: the routed top without its VDD vias onto the tiles' pins must stop
+# the analysis at the first tile, and any other outcome fails this target (IR_DAMAGE_LAYER=M2 removes other
+# vias, the bad input on which this target fails)
+IR_DAMAGE_LAYER ?= M6
+.PHONY: ir-guard-test
+ir-guard-test: $(IR_BUILD)/top/virus.saif $(IR_BUILD)/top/bumps/VDD.vsrc $(IR_BUILD)/tile/ir/power.txt $(IR_TOP_DB)
+	rm -rf $(IR_BUILD)/guard && mkdir -p $(IR_BUILD)/guard/ir
+	IR_DB=$(IR_TOP_DB) IR_DAMAGED=$(IR_BUILD)/guard/damaged.odb IR_DAMAGE_LAYER=$(IR_DAMAGE_LAYER) \
+		$(IR_OPENROAD) scripts/ir_damage_vias.tcl \
+		> $(IR_BUILD)/guard/damage.log 2>&1 || (tail -5 $(IR_BUILD)/guard/damage.log; exit 1)
+	if IR_OUT=$(IR_BUILD)/guard/ir IR_DB=$(IR_BUILD)/guard/damaged.odb $(IR_TOP_ENV) \
+		$(IR_OPENROAD) scripts/ir_virus.tcl > $(IR_BUILD)/guard/ir.log 2>&1; then \
+	  echo "FAIL ir-guard-test: the analysis accepted a top without VDD vias onto the tiles' pins"; exit 1; \
+	fi
+	grep -q 'only 0 VDD vias from M6 over tile' $(IR_BUILD)/guard/ir.log || \
+	  (echo "FAIL ir-guard-test: the analysis stopped, but not at the guard"; tail -5 $(IR_BUILD)/guard/ir.log; exit 1)
+	grep -h 'removed\|only 0' $(IR_BUILD)/guard/damage.log $(IR_BUILD)/guard/ir.log
+	rm $(IR_BUILD)/guard/damaged.odb
+	@echo "PASS ir-guard-test: the spread model stops on a macro with fewer than 10 vias onto a pin"
 
 # damaged copies of both levels' results, each of which the check must refuse
 ir-virus-selftest: $(IR_BUILD)/top/ir/power.txt $(IR_BUILD)/tile/ir/power.txt
