@@ -315,14 +315,16 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_round3.odb $(TOP_STAMPS)/eco_skew.sum
 
 # a trial of the fourth round on the third round's database: it reports the registers, buffers and
 # estimated skew and writes nothing (ECO_SKEW_SOURCE: another routed database with its SPEF in ECO_SPEF)
+# ECO_SKEW_TRIAL=2 goes on to legalise and clear the wires, and stops before routing
 ECO_SKEW_SOURCE ?= $(TOP_ECO_VT_RESULTS)
+ECO_SKEW_TRIAL ?= 1
 .PHONY: top-eco-skew-trial
 top-eco-skew-trial:
 	mkdir -p $(TOP_BUILD)/results/asap7/bcu/eco_skew_trial
 	cp $(ECO_SKEW_SOURCE)/6_final.odb $(TOP_BUILD)/results/asap7/bcu/eco_skew_trial/eco_start.odb
 	cp $(ECO_SKEW_SOURCE)/6_final.sdc $(TOP_BUILD)/results/asap7/bcu/eco_skew_trial/eco_start.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_skew_trial DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_SKEW_SETTINGS) \
-		ECO_SPEF=$(abspath $(ECO_SKEW_SOURCE)/6_final.spef) ECO_TRIAL=1 \
+		ECO_SPEF=$(abspath $(ECO_SKEW_SOURCE)/6_final.spef) ECO_TRIAL=$(ECO_SKEW_TRIAL) \
 		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_skew.tcl) RUN_LOG_NAME_STEM=6_0_eco_skew run
 
 $(TOP_BUILD)/eco.gds: $(TOP_BUILD)/eco.odb $(TOP_TILE_GDS)

@@ -265,7 +265,7 @@ dict for {name arrival} $arrival_of {
 utl::info FLW 975 [format "%d buffers, %d registers moved, %d left; earliest now about %.1f ps, skew about %.1f ps" \
   $added $moved [llength $kept] $worst [expr { $latest - min($worst, $threshold) }]]
 eco_report "after the buffers (wire estimates)"
-# a trial stops here, having written nothing
+# a trial (ECO_TRIAL=1) stops here, having written nothing
 if { [env_var_equals ECO_TRIAL 1] } {
   exit
 }
@@ -294,42 +294,151 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# every net of a new buffer, and every net of each cell within 2 um of it in its row, is routed again
-set touched [dict create]
-proc touch { net } {
-  upvar touched touched
-  if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name inst} $new {
+# every net on a pin of a new buffer or of a register on its output, and every other net of each cell that
+# such a net reaches, loses its wires, and so do the nets of the cells beside each buffer in its row: a pin
+# whose neighbours keep their wires can be left without an access point (DRT-1231, as in the first round)
+proc row_neighbours { block inst } {
   set box [$inst getBBox]
+  set found {}
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
     if { [$other_box yMin] == [$box yMin] && [$other_box xMax] >= [$box xMin] - 2000 && [$other_box xMin] <= [$box xMax] + 2000 } {
-      foreach pin [$other getITerms] {
-        touch [$pin getNet]
-      }
+      lappend found $other
     }
   }
+  return $found
+}
+proc clear_net { net } {
+  if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    dict set ::eco_touched [$net getName] $net
+  }
+}
+proc clear_wires {} {
+  set cleared 0
+  dict for {name net} $::eco_touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+set ::eco_touched [dict create]
+dict for {name inst} $new {
   foreach pin [$inst getITerms] {
-    touch [$pin getNet]
+    clear_net [$pin getNet]
+  }
+  foreach other [row_neighbours $block $inst] {
+    foreach pin [$other getITerms] {
+      clear_net [$pin getNet]
+    }
   }
 }
-set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr cleared
+set reached [dict create]
+dict for {name net} $::eco_touched {
+  foreach pin [$net getITerms] {
+    dict set reached [[$pin getInst] getName] [$pin getInst]
   }
 }
-utl::info FLW 976 "[dict size $new] buffers, [dict size $touched] nets touched, $cleared wires removed"
+dict for {name inst} $reached {
+  foreach pin [$inst getITerms] {
+    clear_net [$pin getNet]
+  }
+}
+set cleared [clear_wires]
+utl::info FLW 976 "[dict size $new] buffers, [dict size $::eco_touched] nets touched, $cleared wires removed"
 
-if { [dict size $touched] } {
+# guides for the nets without wires, then detailed routing, which keeps the wires that stand; a pin left
+# without an access point clears its cell's nets and the routing runs again, and a second such pin routes
+# every signal and clock net again from fresh guides (the first round's procedure)
+proc last_unreachable_pin {} {
+  set newest ""
+  set time 0
+  foreach file [glob -nocomplain $::env(LOG_DIR)/*.log] {
+    if { [file mtime $file] >= $time } {
+      set time [file mtime $file]
+      set newest $file
+    }
+  }
+  if { $newest eq "" } {
+    return ""
+  }
+  set handle [open $newest]
+  set text [read $handle]
+  close $handle
+  set name ""
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
+    set name $pin
+  }
+  return $name
+}
+proc clear_all_wires { block } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+# a trial with ECO_TRIAL=2 stops here, before routing, having written nothing
+if { [env_var_equals ECO_TRIAL 2] } {
+  eco_report "trial, before routing"
+  exit
+}
+if { [dict size $new] } {
   source $::env(FASTROUTE_TCL)
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_skew_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_skew_route_drc.rpt -verbose 1
+  set attempt 0
+  set attempts 3
+  while { 1 } {
+    incr attempt
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_skew_congestion.rpt
+    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_skew_route_drc.rpt -verbose 1 } message] } {
+      break
+    }
+    set name [last_unreachable_pin]
+    if { $attempt >= $attempts || ![string match *DRT-1231* $message] || $name eq "" } {
+      error $message
+    }
+    if { $attempt == $attempts - 1 } {
+      utl::warn FLW 979 "routing attempt $attempt: $message at $name; [clear_all_wires $block] wires removed, every net is routed again"
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if { $inst eq "NULL" } {
+      error "$message (no cell $name)"
+    }
+    # the cell moves to a site with room on both sides, and every net of its old and new neighbours is
+    # routed again
+    set neighbours [row_neighbours $block $inst]
+    set locked {}
+    foreach other [$block getInsts] {
+      if { [$other getPlacementStatus] eq "PLACED" && $other ne $inst } {
+        $other setPlacementStatus LOCKED
+        lappend locked $other
+      }
+    }
+    set_placement_padding -instances [list [sta::find_instance [$inst getName]]] -left 1 -right 1
+    detailed_placement
+    foreach other $locked {
+      $other setPlacementStatus PLACED
+    }
+    foreach other [concat $neighbours [row_neighbours $block $inst]] {
+      foreach pin [$other getITerms] {
+        clear_net [$pin getNet]
+      }
+    }
+    utl::warn FLW 979 "routing attempt $attempt: $message; [clear_wires] more wires removed around $name"
+  }
   set violations [detailed_route_num_drvs]
   if { $violations > 0 } {
     orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
