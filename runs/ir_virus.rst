@@ -246,3 +246,19 @@ of hot spot above, which this rebuild's tree placed differently. Timing of that 
 setup -8.9 ps and hold -24.3 ps at SS (runs/closure.rst), for the ECO. Maps: ir/top_vdd_rebuilt.png,
 ir/top_vss_rebuilt.png. The figures of its final database after the ECO are still to come.
 
+
+**The spread model's guard, seen to fail.** scripts/ir_virus.tcl stops when a macro has fewer than 10 vias
+onto one of its supply pins, so that a macro whose pins the grid does not reach cannot pass with its current
+drawn nowhere. ``make ir-guard-test`` (scripts/ir_damage_vias.tcl) removes the VDD vias from M6 from a copy
+of the routed top and runs the top's analysis on it; the target passes only if the analysis stops at that
+guard. On build/top/eco.odb of flow 0eac362 with the activity of build/ir_spread (commit 19beba5):
+
+::
+
+    ir_damage_vias.tcl: removed 6792 VDD vias from M6
+    Error: ir_virus.tcl, 190 ir_virus.tcl: only 0 VDD vias from M6 over tile\[0\].u_tile
+    PASS ir-guard-test: the spread model stops on a macro with fewer than 10 vias onto a pin
+
+The target itself fails on a bad input: with ``IR_DAMAGE_LAYER=M2`` (the vias under the followpin rails
+removed instead) the analysis stops on the grid's connectivity (PSM-0069) and the target reports "the
+analysis stopped, but not at the guard" and fails.
