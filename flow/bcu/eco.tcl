@@ -289,9 +289,15 @@ dict for {name net} $::eco_touched {
     dict set reached [[$pin getInst] getName] [$pin getInst]
   }
 }
+# clock nets are left out of this second ring: their pins do not change, and once cleared among standing
+# wires the router could not route them again (the clean rebuild's first round: 308 violations left after
+# 64 passes, 246 of them a clock net against a supply rail on M1 and M2, around the scaler's clock gates)
 dict for {name inst} $reached {
   foreach pin [$inst getITerms] {
-    clear_net [$pin getNet]
+    set net [$pin getNet]
+    if { $net ne "NULL" && [$net getSigType] ne "CLOCK" } {
+      clear_net $net
+    }
   }
 }
 proc clear_wires {} {
