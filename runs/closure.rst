@@ -618,4 +618,83 @@ database on (the SDC changed; the synthesis netlist did not).
   pins, so no global-route session had been opened to fill the router's net tables that the callback reads.
   Commit 151d0bb opens and closes an empty incremental session before the timing repair; a trial of that
   script on this database sized 6 cells (setup +9.6 ps, hold +5.6 ps on the SPEF, 0 slew or load misses)
-  and went on to routing. The stage was started again with it and had not finished at this record.
+  and went on to routing. The stage was started again with it (``make top-eco`` at 151d0bb, then 19beba5's
+  files, which change no ECO script).
+- ECO round 1, routing: 7 cells legalised, 927 nets touched, 910 wires removed. The first attempt stopped
+  after its first pass with DRT-1231 (u_scaler.set[1].w[27], a pin without access point) at 317
+  violations; the retry moved that flop with room on both sides and cleared 12 more wires, and the second
+  attempt ran 64 passes in 74 minutes at twelve threads and stopped at 308 violations, unchanged over its
+  last passes (``ECO routing left 308 violations``; eco-failed.odb kept). Of the 308, 246 are a clock net
+  against a supply rail (Metal Spacing on M1 and M2, and cut spacing), nearly all around the scaler's clock
+  gates (x = 80 to 120 um, y = 240 to 300 um): clknet_0_u_scaler.set[N].gclk, u_scaler.set[11].gclk,
+  clknet_0_tck. Those clock nets had not changed. They were cleared because the round clears every net of
+  each cell that a cleared net reaches, which takes in a flop's clock net and, through a clock gate, the
+  gated root; routed again among the wires that stand, they found no legal path. On the second rebuild the
+  same ring had routed clean, by chance of where the changes lay.
+- Fix (fd69195, flow/bcu/eco.tcl): clock nets are left out of that second ring. A clock net is still routed
+  again when a cell on it is new, resized, moved or reconnected. The ECO stage was started again from its
+  first round with it.
+
+Flat skew of the rebuild, and a fourth ECO round
+================================================
+
+The rebuild's routed database (before its ECO) reads, in flow/bcu/report_stage.tcl on its own extraction
+(make ir-trial-timing, mode func):
+
+::
+
+    func   SS  clock arrival: top 8215 pins 553.8 to 656.9 ps, tiles' registers 619.0 to 666.1 ps, flat skew 112.2 ps
+    func   FF  clock arrival: top 8215 pins 359.2 to 400.9 ps, tiles' registers 386.4 to 435.8 ps, flat skew 76.6 ps
+
+against 91.5 ps at SS for the second rebuild of 0eac362's flow at the same stage (top 570.4 to 662.0 ps,
+tiles' registers 582.1 to 654.0 ps). A listing of every clock pin's late arrival at SS on that database
+(a scratch sta session, not kept) shows where the spread comes from:
+
+- the latest register is inside a tile: tile[5]'s clock pin at 446.4 ps plus 222.3 ps through the tile's tree;
+  the tiles' pins lie at 423.2 to 446.4 ps;
+- the earliest are table 7's and table 6's collar flops (write data and address of the tables' SRAMs) from
+  553.8 ps; 62 clock pins of the top arrive before 560 ps, 69 before 570, 227 before 580 and 682 before
+  600, on 74 leaf nets;
+- the latest top pin is the reorder buffer's SRAM clock (656.9 ps), which the skew figures of make
+  flat-timing leave out.
+
+The tree is balanced after CTS on placement estimates (FLW-0953: arrivals 206.4 to 686.8 ps before the
+balancing buffers, 176 delay buffers), and the routed wires of the tables' corner of the die came out
+shorter than estimated. The base flow's cure would be to balance again after global routing, which needs a
+rebuild from the tree; it has not been made.
+
+**The two skew figures.** report_stage.tcl's flat figure takes each clock pin's late arrival (SRAM clocks
+included) and, for a tile, its pin's late arrival plus the earliest and latest register of the tile's tree
+timed on the tile's netlist and SPEF with the 5% late derate. scripts/flat_timing.py, which judges the
+100 ps target, times the top and the eight tiles flat with each tile's SPEF and takes every standard-cell
+register's latency as the middle of its early and late arrival, SRAMs left out. The middle of early and
+late arrival lies below the late arrival by about half the OCV spread of the path, so the flat check reads
+lower: 93.6 against 99.6 ps on 0eac362's final top, 85.8 against 91.5 ps on the second rebuild before its
+ECO. Both were read from the scripts and these pairs of runs; the flat check is the judge, and the stage
+figure is the flow's early warning. On this rebuild the stage figure of 112.2 ps would put the flat one
+near 106 ps, over the target.
+
+**Fourth ECO round** (flow/bcu/eco_skew.tcl, variant eco_skew, commits 46b722c and 06ade93). Moving the
+early registers later leaves every tile's interface timing as it stands, where making the tiles earlier
+would not. The round reads the third round's database and SPEF, takes the latest register (a tile's, as
+above), and moves every top register that arrives more than ECO_SKEW_TARGET = 90 ps before it onto a
+BUFx4 of its own on its leaf net, placed at the centre of the registers it drives. A register moves only if
+its hold slack on every input and its setup slack at its outputs stay at 5 and 10 ps or more, each being
+its SPEF slack changed by what wire estimates give before and after the buffer, so that a scan or data path
+between two moved registers loses nothing. The new buffers are legalised with every other cell locked, and
+their nets are routed as in the first round. ``make top-eco-skew-trial`` (ECO_SKEW_TRIAL=1) reports the
+choice and writes nothing; on the rebuild's routed database before its ECO:
+
+::
+
+    [INFO FLW-0971] top registers from 553.8 ps, latest register 666.1 ps (tiles' 666.1 ps): skew 112.2 ps, registers before 576.1 ps move
+    [INFO FLW-0972] 173 registers on 20 leaf nets before the threshold
+    [INFO FLW-0974] eco_skew_1919853 (BUFx4_ASAP7_75t_L) on clknet_leaf_287_clk_regs: 14 registers, need 21.1 ps, 34.0 ps added
+    [INFO FLW-0975] 20 buffers, 173 registers moved, 0 left; earliest now about 582.3 ps, skew about 90.0 ps
+    [INFO FLW-0970] after the buffers (wire estimates): setup WNS 0.9 ps, hold WNS 4.9 ps, 0 pins over their slew limit, 0 over their capacitance limit
+
+With ECO_SKEW_TRIAL=2 it goes on to legalise (20 buffers, largest move 2.1 um) and to clear 1,236 nets, and
+stops before routing. A first version judged each register's slacks against the SS delay of its buffer
+alone and held back 16 registers whose scan input comes from a register on the same leaf net; judging the
+change of the path instead holds back none. The smallest BUFx4 adds 26 to 37 ps at SS, more than most
+groups need (0.2 to 22 ps), so the moved registers land at about 582 to 610 ps, inside the top's range.
