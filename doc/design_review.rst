@@ -161,7 +161,10 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
      - Flat clock skew was 124.7 ps against 100 ps.
      - The tile's slow view is timed with its wires, and the top's tree is balanced to the tiles' latency
        measured on their netlist and SPEF and to the latest sink.
-     - make flat-timing and make checks on the second rebuild
+     - make flat-timing and make checks on the second rebuild; on the rebuild of the current flow the
+       stage figure read 112.2 ps at SS (table 7's collar flops early), for which the ECO's fourth round
+       moves the early registers onto buffers of their own (runs/closure.rst, Flat skew of the rebuild);
+       make flat-timing has not yet judged that rebuild
    * - C3
      - Hold was missed by 15.1 ps at FF on SRAM write data and scan inputs.
      - Hold is repaired 20 ps past zero after the tree and after global routing at both corners.
@@ -193,7 +196,10 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
      - The ECO stage stopped on a pin without an access point.
      - New cells keep a free site on each side, a cell whose pin has no access point is moved, and a second
        stop routes every net again.
-     - make top-eco on the second rebuild (all three rounds to GDS, no pin without access), runs/closure.rst
+     - make top-eco on the second rebuild (all three rounds to GDS, no pin without access), runs/closure.rst;
+       on the rebuild of the current flow the first round crashed in its timing repair (mended, 151d0bb)
+       and then left 308 routing violations on clock nets that its second ring had cleared (mended,
+       fd69195); the stage was running again at this writing
    * - C9
      - Three mutants survived, and the group interval below N = 2 * COLS was not specified.
      - Each survivor is shown unobservable under the specification's stimulus, and the interval is stated
