@@ -20,16 +20,19 @@ The release run of that database with the release bars gives SIGNOFF PASS bcu (3
 among them; runs/release.rst). Both databases were built in this work tree from committed flow files, not
 by `make signoff` from a clean checkout.
 
-Since that sign-off the main flow has changed in four places, and its figures below still come from flow
-0eac362: the flow's SDC sets the library's 320 ps slew limit on the design, so that the flow's own slew repair
-meets it at the tiles' input pins (77857f9); the top runs at 12 threads (0b9312f); and the grid's M8 straps,
-which carry no signal, are twice as dense (cd1690c), after the IR analysis was corrected to draw each macro's
-current at the vias onto its pins instead of at one node a pin (71f24ea, runs/ir_virus.rst). A rebuild of the
-top with that flow by `make top-eco` and `make signoff` from a clean checkout (the tile's part of it passed
-earlier from the same tile flow, runs/release.rst) routed the top with 0 violations; its first ECO round
-crashed in the timing repair on that database, which the fourth change (151d0bb, an empty incremental
-global-route session before it) mends, and the ECO was running again at this
-writing (runs/closure.rst, Rebuild of the current flow). The top of the current flow is not yet signed off.
+Since that sign-off the main flow has changed, and the figures below still come from flow 0eac362 unless
+named: the flow's SDC sets the library's 320 ps slew limit on the design, so that the flow's own slew repair
+meets it at the tiles' input pins (77857f9); the top runs at 12 threads (0b9312f); the grid's M8 straps, which
+carry no signal, are twice as dense (cd1690c), after the IR analysis was corrected to draw each macro's
+current at the vias onto its pins instead of at one node a pin (71f24ea, runs/ir_virus.rst); the ECO's first
+round opens an empty global-route session before its timing repair (151d0bb) and no longer clears clock
+nets that it does not change (fd69195); and a fourth ECO round moves registers that the tree reaches too
+early for the flat skew target onto buffers of their own (46b722c, 06ade93). A rebuild of the top with that
+flow from a clean checkout (the tile's part of `make signoff` passed there, and so did the tile's release
+run, runs/release.rst) routed the top with 0 violations; its stage figure of flat skew read 112.2 ps at SS,
+which the fourth round is for, and its ECO stopped twice on causes now mended (runs/closure.rst, Rebuild of
+the current flow, Flat skew of the rebuild). Its ECO was running again at this writing; the top of the
+current flow is not yet signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
