@@ -45,8 +45,25 @@ gave the same figures as the recorded run (record: 20 of 20 items passed):
       timed_endpoints=9996 exceptions=4 excepted_endpoints=0 tile_latency_over_columns=21
     SIGNOFF PASS bcu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The tile's release run from that build, and the top's part of the same ``make signoff`` (synthesis, layout,
-three ECO rounds, whole run, the project's own checks), had not been run when this record was written.
+A chained ``make signoff`` in that clone was later stopped inside the tile's run, which empties its folder,
+so the tile's run was made again there at 151d0bb (its flow files unchanged, the tile's stages kept by their
+content stamps) as ``make signoff-tile SIGNOFF_JOBS=3``: SIGNOFF PASS bcu_tile, 28 passed, record 20 of 20
+with the same figures. Then, from the same build, the tile's release run ``signoff run signoff/bcu_tile.toml
+-j 3 --release --out build/signoff/bcu_tile_release``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1476 s
+    PASS  mutants      2 of 2 items passed, 1508 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bcu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the figures above, and the tile's own checks of ``make signoff`` one at a time in that clone: tile-check,
+top-check, top-power-check, scan-sim-tile, xcheck and ir-virus-tile each PASS. This is the tile's release
+from a database that ``make signoff`` built from a clean checkout. The top's part of ``make signoff`` (its
+ECO, whole run and own checks) had not completed when this record was written (runs/closure.rst, Rebuild of
+the current flow).
 
 bcu
 ===
