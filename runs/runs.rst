@@ -461,3 +461,36 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - ir_virus.rst
 
+   * - the clean-checkout build's tile: make signoff-tile (whole run) and the release run, -j 3 (151d0bb)
+     - bcu_tile
+     - 39cf16f
+     - SIGNOFF PASS, 28 checks, in both; record 20 of 20
+     - +22.7
+     - 0.0
+     - +6.9
+     - 
+     - 0
+     - 4,197
+     - release.rst
+   * - that build's top, ECO round 1 (151d0bb): 7 cells, 927 nets cleared, DRT-1231 once, then 64 passes
+     - bcu
+     - 39cf16f
+     - stopped: 308 routing violations (246 a clock net against a supply rail)
+     - +9.6 (SPEF, before routing)
+     - 
+     - +5.6 (SPEF, before routing)
+     - 
+     - 308
+     - 
+     - closure.rst
+   * - ECO round 4 trial on that build's routed top before its ECO (make top-eco-skew-trial, 06ade93)
+     - bcu
+     - 39cf16f
+     - 20 buffers, 173 registers moved; flat skew 112.2 to about 90 ps at SS (stage figure)
+     - +0.9 (wire estimates)
+     - 
+     - +4.9 (wire estimates)
+     - 
+     - 
+     - 
+     - closure.rst
