@@ -396,6 +396,10 @@ if { [dict size $new] } {
   source $::env(FASTROUTE_TCL)
   set attempt 0
   set attempts 3
+  if { [env_var_equals ECO_FULL_ROUTE 1] } {
+    utl::info FLW 979 "ECO_FULL_ROUTE: [clear_all_wires $block] wires removed, every net is routed again"
+    set attempt [expr { $attempts - 1 }]
+  }
   while { 1 } {
     incr attempt
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco_skew_congestion.rpt
