@@ -631,9 +631,15 @@ database on (the SDC changed; the synthesis netlist did not).
   each cell that a cleared net reaches, which takes in a flop's clock net and, through a clock gate, the
   gated root; routed again among the wires that stand, they found no legal path. On the second rebuild the
   same ring had routed clean, by chance of where the changes lay.
-- Fix (fd69195, flow/bcu/eco.tcl): clock nets are left out of that second ring. A clock net is still routed
-  again when a cell on it is new, resized, moved or reconnected. The ECO stage was started again from its
-  first round with it.
+- A second start with clock nets left out of that second ring (fd69195, flow/bcu/eco.tcl; 906 nets
+  touched instead of 927) met the same: DRT-1231 on the same D pin after the first pass, and 315 violations
+  after the second, with the same mix by layer (Metal Spacing 94 on M1 and 160 on M2, cut spacing 6 on V4
+  and 20 on V6). So the clearing of clock nets was not the cause, and the cause was not found; the run was
+  stopped in its second attempt. The base flow's routing of every net from its guides had left none on the
+  same database before the ECO, so the stage now routes every net again from fresh guides by default in
+  its first and fourth rounds (ECO_FULL_ROUTE = 1, 43bf34b), at about 90 minutes a round instead of 70. The
+  clock nets stay out of the second ring, which does not matter once every net is routed again. The stage
+  was started again from its first round with it.
 
 Flat skew of the rebuild, and a fourth ECO round
 ================================================

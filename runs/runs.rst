@@ -472,7 +472,7 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0
      - 4,197
      - release.rst
-   * - that build's top, ECO round 1 (151d0bb): 7 cells, 927 nets cleared, DRT-1231 once, then 64 passes
+   * - that build's top, ECO round 1 (151d0bb; again at fd69195 with 906 nets and the same outcome): 7 cells, 927 nets cleared, DRT-1231 once, then 64 passes
      - bcu
      - 39cf16f
      - stopped: 308 routing violations (246 a clock net against a supply rail)

@@ -25,8 +25,9 @@ named: the flow's SDC sets the library's 320 ps slew limit on the design, so tha
 meets it at the tiles' input pins (77857f9); the top runs at 12 threads (0b9312f); the grid's M8 straps, which
 carry no signal, are twice as dense (cd1690c), after the IR analysis was corrected to draw each macro's
 current at the vias onto its pins instead of at one node a pin (71f24ea, runs/ir_virus.rst); the ECO's first
-round opens an empty global-route session before its timing repair (151d0bb) and no longer clears clock
-nets that it does not change (fd69195); and a fourth ECO round moves registers that the tree reaches too
+round opens an empty global-route session before its timing repair (151d0bb), and its first and fourth
+rounds route every net again from fresh guides (43bf34b), since the routing of only the cleared nets left
+about 310 violations twice on the rebuild; and a fourth ECO round moves registers that the tree reaches too
 early for the flat skew target onto buffers of their own (46b722c, 06ade93). A rebuild of the top with that
 flow from a clean checkout (the tile's part of `make signoff` passed there, and so did the tile's release
 run, runs/release.rst) routed the top with 0 violations; its stage figure of flat skew read 112.2 ps at SS,
