@@ -97,6 +97,8 @@ Verilog, KLayout and Python 3.11.
                         # (SIGNOFF_ARGS=--record passes the flag to both sign-off runs)
     make ir-virus-top   # IR at 1.25 x virus power on the top with the tile's drop added; IR_MACRO_MODEL=pin
                         # feeds each macro at one node a pin, as the analysis itself does
+    make ir-guard-test  # the analysis's guard on a macro without vias onto its pins, seen to stop it on a damaged
+                        # copy of the routed top (IR_DAMAGE_LAYER=M2 is the bad input on which the test fails)
     make ir-grid-trial  # a routed top with its grid built again from IR_TRIAL_PDN, for the IR analysis only;
                         # make ir-trial-timing times a database on its own extraction (func, SS and FF)
 
