@@ -640,8 +640,8 @@ database on (the SDC changed; the synthesis netlist did not).
   its first and fourth rounds (ECO_FULL_ROUTE = 1, 43bf34b), at about 90 minutes a round instead of 70. The
   clock nets stay out of the second ring, which does not matter once every net is routed again. The stage
   was started again from its first round with it.
-- ECO round 1, routing every net (43bf34b): 52,596 wires removed; violations by pass 11,447, 988, then down
-  to 1 (one Metal Spacing on M2), which stood from the eighth pass to the 33rd at the last look (32 s a pass;
+- ECO round 1, routing every net (43bf34b): 52,596 wires removed; violations by pass 11,447, 988, 498, 11,
+  then 1 (one Metal Spacing on M2), which stood from the fifth pass through the 24th at the last look (32 s a pass;
   the base flow's routing of the same database had gone 11,579, 1,080, 612, 21, 8, 8, 0). Left at 64
   passes, the round stops with "ECO routing left 1 violations", so this start, too, will not reach the
   second round. Both the narrower routing and this one fail inside the routing of a database on which only
