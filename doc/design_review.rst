@@ -200,7 +200,7 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
        on the rebuild of the current flow the first round crashed in its timing repair (mended, 151d0bb)
        and then twice left about 310 routing violations in its routing of the cleared nets (cause not
        found); the first and fourth rounds now route every net again from fresh guides (43bf34b), whose
-       first run stood at one M2 spacing violation for 20 passes at this writing: open
+       first run stopped at one M2 spacing violation (a write-data wire at reorder SRAM 0's pin edge): open
    * - C9
      - Three mutants survived, and the group interval below N = 2 * COLS was not specified.
      - Each survivor is shown unobservable under the specification's stimulus, and the interval is stated

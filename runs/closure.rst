@@ -641,13 +641,19 @@ database on (the SDC changed; the synthesis netlist did not).
   clock nets stay out of the second ring, which does not matter once every net is routed again. The stage
   was started again from its first round with it.
 - ECO round 1, routing every net (43bf34b): 52,596 wires removed; violations by pass 11,447, 988, 498, 11,
-  then 1 (one Metal Spacing on M2), which stood from the fifth pass through the 24th at the last look (32 s a pass;
-  the base flow's routing of the same database had gone 11,579, 1,080, 612, 21, 8, 8, 0). Left at 64
-  passes, the round stops with "ECO routing left 1 violations", so this start, too, will not reach the
-  second round. Both the narrower routing and this one fail inside the routing of a database on which only
-  7 cells were resized and legalised with a free site on each side, and the first narrower attempt failed
-  on a pin beside them (u_scaler.set[1].w[27]/D), where the base flow's routing was clean: those cells' new
-  places are the next thing to look at. Not done in this stop.
+  then 1 (one Metal Spacing on M2), which stood from the fifth pass to the 64th (32 s a pass; the base flow's
+  routing of the same database had gone 11,579, 1,080, 612, 21, 8, 8, 0). The round stopped with "ECO
+  routing left 1 violations":
+
+  ::
+
+      violation type: Metal Spacing
+          srcs: inst:u_reorder.bank\[0\].u_sram.u_macro net:u_reorder.bank\[0\].u_sram.macro_wdata\[76\]
+          bbox = (40.9120, 289.9260) - (40.9270, 289.9440) on Layer M2
+
+  a write-data wire against the reorder buffer's first SRAM, at its pin edge, far from the 7 resized cells.
+  The narrower attempts failed in the scaler's region instead. Why the ECO's routing meets what the base
+  flow's routing of the same placement did not is not found; the ECO stage has not passed on the rebuild.
 
 Flat skew of the rebuild, and a fourth ECO round
 ================================================

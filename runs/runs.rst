@@ -497,7 +497,7 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
    * - that build's top, ECO round 1 routing every net (43bf34b): 52,596 wires removed
      - bcu
      - 39cf16f
-     - detailed route: 11,447, 988, 498, 11, then 1 violation (M2 spacing) from pass 5 through pass 24 at this record
+     - detailed route: 11,447, 988, 498, 11, then 1 violation (M2 spacing at reorder SRAM 0's pin edge) from pass 5 to pass 64; stopped
      - +9.6 (SPEF, before routing)
      - 
      - +5.6 (SPEF, before routing)

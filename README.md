@@ -32,8 +32,9 @@ early for the flat skew target onto buffers of their own (46b722c, 06ade93). A r
 flow from a clean checkout (the tile's part of `make signoff` passed there, and so did the tile's release
 run, runs/release.rst) routed the top with 0 violations; its stage figure of flat skew read 112.2 ps at SS,
 which the fourth round is for, and its ECO stopped twice on causes now mended (runs/closure.rst, Rebuild of
-the current flow, Flat skew of the rebuild). Routing every net again, its first ECO round stood at one
-M2 spacing violation for 20 passes at this writing, so the ECO stage has not passed on the rebuild; the top
+the current flow, Flat skew of the rebuild). Routing every net again, its first ECO round stopped at one
+M2 spacing violation (a write-data wire at a reorder SRAM's pin edge), so the ECO stage has not passed on
+the rebuild; the top
 of the current flow is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
