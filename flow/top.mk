@@ -244,7 +244,7 @@ TOP_ECO_SETTINGS = ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_SETUP_MAR
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco/summary.txt $(TOP_BUILD)/eco.gds
 
-$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG)/eco.tcl
+$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG)/eco.tcl $(TOP_CONFIG)/eco_route_finish.tcl
 $(TOP_STAMPS)/eco.sum: STAMP_TEXT = $(TOP_ECO_SETTINGS) $(TOP_LATE_DONT_USE)
 
 $(TOP_BUILD)/eco_round1.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum
@@ -302,7 +302,7 @@ TOP_ECO_SKEW_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_VT_RESULTS)/6_final.spef) E
 	ECO_SKEW_HOLD_MARGIN=5 ECO_SKEW_SETUP_MARGIN=10 \
 	ECO_SKEW_CELLS='BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L' ECO_FULL_ROUTE=$(ECO_FULL_ROUTE)
 
-$(TOP_STAMPS)/eco_skew.sum: STAMP_FILES = $(TOP_CONFIG)/eco_skew.tcl
+$(TOP_STAMPS)/eco_skew.sum: STAMP_FILES = $(TOP_CONFIG)/eco_skew.tcl $(TOP_CONFIG)/eco_route_finish.tcl
 $(TOP_STAMPS)/eco_skew.sum: STAMP_TEXT = $(TOP_ECO_SKEW_SETTINGS) $(TOP_LATE_DONT_USE)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_round3.odb $(TOP_STAMPS)/eco_skew.sum

@@ -403,7 +403,9 @@ while { 1 } {
   }
   utl::warn FLW 969 "routing attempt $attempt: $message; [clear_wires] more wires removed around $name"
 }
-set violations [detailed_route_num_drvs]
+# a few violations left after the router's last pass: their nets are routed again (eco_route_finish.tcl)
+source [file join [file dirname [info script]] eco_route_finish.tcl]
+set violations [finish_routing $block $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(REPORTS_DIR)/eco_congestion.rpt]
 if { $violations > 0 } {
   orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
   error "ECO routing left $violations violations"

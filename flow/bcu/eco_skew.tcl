@@ -443,7 +443,8 @@ if { [dict size $new] } {
     }
     utl::warn FLW 979 "routing attempt $attempt: $message; [clear_wires] more wires removed around $name"
   }
-  set violations [detailed_route_num_drvs]
+  source [file join [file dirname [info script]] eco_route_finish.tcl]
+  set violations [finish_routing $block $::env(REPORTS_DIR)/eco_skew_route_drc.rpt $::env(REPORTS_DIR)/eco_skew_congestion.rpt]
   if { $violations > 0 } {
     orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
     error "ECO routing left $violations violations"
