@@ -2,84 +2,183 @@
 #
 # The detailed router can stand at a few violations from an early pass to its last: on the clean rebuild of
 # flow cd1690c, the first round's routing of every net went 11,447, 988, 498, 11 violations and then stood
-# at one from its fifth pass to its 64th, a Metal Spacing on M2 between the right edge of reorder SRAM 0's
-# obstruction and a write-data wire routed round the SRAM's corner (u_reorder.bank[0].u_sram.macro_wdata[76]
-# at (40.91, 289.93)); the base flow's routing of the same placement had left none. Each net that the
-# router's report names loses its wires, and a standard cell that it names loses the wires of its signal
-# nets; these are then routed again among the standing wires, from fresh guides. A macro named in the
-# report is not cleared (its pins carry a whole bus). At most ECO_FINISH_PASSES such passes, and only when
-# no more than ECO_FINISH_MAX violations are left; otherwise, or when a marker names nothing that can be
+# at one from its fifth pass to its 64th, a Metal Spacing on M2 between the right edge of reorder SRAM 0 and
+# a write-data wire routed round the SRAM's corner (u_reorder.bank[0].u_sram.macro_wdata[76]). The wire ran
+# down M3 on the track next to the SRAM's edge (x 40.941 um, the edge at 40.912 um) and dropped to M2 there:
+# the VIA23 cut's M2 enclosure (14 nm each side of the cut's centre) ends 15 nm from the SRAM's M2
+# obstruction, against 18 nm spacing. Routing that net again alone from fresh guides made the same wire in
+# the router's first pass (the pass walks the whole die, 30 minutes at 12 threads).
+#
+# So a finishing pass clears, around each marker, every signal net with a wire within ECO_FINISH_WINDOW um
+# of it (twice that in the second pass) as well as the nets that the marker names (and a named standard
+# cell's signal nets; a named macro is not cleared, its pins carry a whole bus); where the marker lies
+# against a macro, a routing obstruction on the next layer up over the marker (50 nm each side across that
+# layer's tracks, 0.5 um along them) keeps the router from dropping a via there. The router then routes the
+# cleared nets among the standing wires for ECO_FINISH_ITERATIONS of its passes, and the obstructions are
+# taken out again (taking one out cannot make a violation). At most ECO_FINISH_PASSES such passes, and only
+# when no more than ECO_FINISH_MAX violations are left; otherwise, or when a marker names nothing that can be
 # cleared, the round stops.
 
-# the nets that the router's report names, as database nets; an unknown name stops the round
-proc marker_nets { block report } {
+# the markers of the router's report: a list of {nets box layer macro}, nets a dict of database nets, box in
+# database units; an unknown name, a marker without a box, or a marker naming nothing to clear stops the round
+proc read_markers { block report } {
   if { ![file exists $report] } {
     error "no router report $report"
   }
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set nets [dict create]
-  set markers 0
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set markers {}
+  set nets ""
   foreach line [split $text "\n"] {
-    if { ![regexp {^\s*srcs:(.*)$} $line match sources] } {
+    if { [regexp {^\s*srcs:(.*)$} $line match sources] } {
+      set nets [dict create]
+      set macro 0
+      foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $sources] {
+        # the report keeps the database's escapes (u_reorder.bank\[0\]...)
+        if { $kind eq "net" } {
+          set net [$block findNet $name]
+          if { $net eq "NULL" } {
+            set net [$block findNet [string map {\\ ""} $name]]
+          }
+          if { $net eq "NULL" } {
+            error "router report names net $name, which the database lacks"
+          }
+          if { [$net getSigType] ni {POWER GROUND} } {
+            dict set nets [$net getName] $net
+          }
+          continue
+        }
+        set inst [$block findInst $name]
+        if { $inst eq "NULL" } {
+          set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if { $inst eq "NULL" } {
+          error "router report names cell $name, which the database lacks"
+        }
+        if { [[$inst getMaster] isBlock] } {
+          set macro 1
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          set net [$pin getNet]
+          if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+      if { [dict size $nets] == 0 } {
+        error "router report: a marker names no net that can be routed again ($line)"
+      }
       continue
     }
-    incr markers
-    set found 0
-    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $sources] {
-      # the report keeps the database's escapes (u_reorder.bank\[0\]...)
-      if { $kind eq "net" } {
-        set net [$block findNet $name]
-        if { $net eq "NULL" } {
-          set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if { $net eq "NULL" } {
-          error "router report names net $name, which the database lacks"
-        }
-        if { [$net getSigType] ni {POWER GROUND} } {
-          dict set nets [$net getName] $net
-          incr found
-        }
-        continue
+    if { [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line match x1 y1 x2 y2 layer] } {
+      if { $nets eq "" } {
+        error "router report: a box without its sources ($line)"
       }
-      set inst [$block findInst $name]
-      if { $inst eq "NULL" } {
-        set inst [$block findInst [string map {\\ ""} $name]]
-      }
-      if { $inst eq "NULL" } {
-        error "router report names cell $name, which the database lacks"
-      }
-      if { [[$inst getMaster] isBlock] } {
-        continue
-      }
-      foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
-          dict set nets [$net getName] $net
-          incr found
-        }
-      }
-    }
-    if { $found == 0 } {
-      error "router report: a marker names no net that can be routed again ($line)"
+      set box [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $unit) } }]
+      lappend markers [list $nets $box $layer $macro]
+      set nets ""
     }
   }
-  if { $markers == 0 } {
+  if { $nets ne "" } {
+    error "router report: a marker without its box"
+  }
+  if { [llength $markers] == 0 } {
     error "router report $report holds no marker"
   }
-  return $nets
+  return $markers
 }
 
-# routes again the nets of the markers left after detailed routing; returns the violations left
+# does a routed wire come within a box (database units)? Each path segment and each via point is tested
+proc wire_meets { wire box } {
+  lassign $box x1 y1 x2 y2
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  set meets 0
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT } {
+      set previous ""
+      continue
+    }
+    if { $op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT } {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    set from [expr { $previous eq "" ? [list $x $y] : $previous }]
+    lassign $from px py
+    if { min($x, $px) <= $x2 && max($x, $px) >= $x1 && min($y, $py) <= $y2 && max($y, $py) >= $y1 } {
+      set meets 1
+      break
+    }
+    set previous [list $x $y]
+  }
+  rename $decoder ""
+  return $meets
+}
+
+# routes again the nets around the markers left after detailed routing; returns the violations left
 proc finish_routing { block report congestion_report } {
   set violations [detailed_route_num_drvs]
   set passes [expr { [env_var_exists_and_non_empty ECO_FINISH_PASSES] ? $::env(ECO_FINISH_PASSES) : 2 }]
   set most [expr { [env_var_exists_and_non_empty ECO_FINISH_MAX] ? $::env(ECO_FINISH_MAX) : 20 }]
+  set window [expr { [env_var_exists_and_non_empty ECO_FINISH_WINDOW] ? $::env(ECO_FINISH_WINDOW) : 1.0 }]
+  set iterations [expr { [env_var_exists_and_non_empty ECO_FINISH_ITERATIONS] ? $::env(ECO_FINISH_ITERATIONS) : 1 }]
+  set tech [ord::get_db_tech]
+  set unit [$tech getDbUnitsPerMicron]
   set pass 0
   while { $violations > 0 && $violations <= $most && $pass < $passes } {
     incr pass
-    set nets [marker_nets $block $report]
+    set reach [expr { round($window * $pass * $unit) }]
+    set markers [read_markers $block $report]
+    set nets [dict create]
+    set windows {}
+    set obstructions {}
+    foreach marker $markers {
+      lassign $marker named box layer_name macro
+      set nets [dict merge $nets $named]
+      lassign $box x1 y1 x2 y2
+      lappend windows [list [expr { $x1 - $reach }] [expr { $y1 - $reach }] [expr { $x2 + $reach }] [expr { $y2 + $reach }]]
+      set layer [$tech findLayer $layer_name]
+      if { $layer eq "NULL" } {
+        error "router report names layer $layer_name, which the technology lacks"
+      }
+      set cut [$layer getUpperLayer]
+      set upper [expr { $cut eq "NULL" ? "NULL" : [$cut getUpperLayer] }]
+      if { $macro && $upper ne "NULL" && [$upper getType] eq "ROUTING" } {
+        set across [expr { round(0.05 * $unit) }]
+        set along [expr { round(0.5 * $unit) }]
+        if { [$upper getDirection] eq "VERTICAL" } {
+          set obstruction [odb::dbObstruction_create $block $upper [expr { $x1 - $across }] [expr { $y1 - $along }] \
+            [expr { $x2 + $across }] [expr { $y2 + $along }]]
+        } else {
+          set obstruction [odb::dbObstruction_create $block $upper [expr { $x1 - $along }] [expr { $y1 - $across }] \
+            [expr { $x2 + $along }] [expr { $y2 + $across }]]
+        }
+        lappend obstructions $obstruction
+      }
+    }
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $nets [$net getName]] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire eq "NULL" } {
+        continue
+      }
+      foreach box $windows {
+        if { [wire_meets $wire $box] } {
+          dict set nets [$net getName] $net
+          break
+        }
+      }
+    }
     set cleared 0
     dict for {name net} $nets {
       set wire [$net getWire]
@@ -88,10 +187,22 @@ proc finish_routing { block report congestion_report } {
         incr cleared
       }
     }
-    utl::warn FLW 980 "finishing pass $pass: $violations violations left; [dict size $nets] nets of their markers ([join [dict keys $nets] {, }]), $cleared wires removed and routed again"
+    utl::warn FLW 980 [format "finishing pass %d: %d violations left; %d nets within %.1f um of their markers, %d wires removed, %d obstructions over a via site beside a macro; routed again for %d router passes" \
+      $pass $violations [dict size $nets] [expr { double($reach) / $unit }] $cleared [llength $obstructions] $iterations]
+    if { [env_var_equals ECO_FINISH_TRIAL 1] } {
+      utl::info FLW 982 "nets: [join [dict keys $nets] {, }]"
+      foreach obstruction $obstructions {
+        set obstruction_box [$obstruction getBBox]
+        utl::info FLW 982 "obstruction on [[$obstruction_box getTechLayer] getName]: [$obstruction_box xMin] [$obstruction_box yMin] [$obstruction_box xMax] [$obstruction_box yMax]"
+      }
+      return $violations
+    }
     global_route -congestion_report_file $congestion_report
-    detailed_route -output_drc $report -verbose 1
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
     set violations [detailed_route_num_drvs]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
     utl::info FLW 981 "finishing pass $pass: $violations violations left"
   }
   return $violations
