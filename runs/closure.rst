@@ -654,6 +654,26 @@ database on (the SDC changed; the synthesis netlist did not).
   a write-data wire against the reorder buffer's first SRAM, at its pin edge, far from the 7 resized cells.
   The narrower attempts failed in the scaler's region instead. Why the ECO's routing meets what the base
   flow's routing of the same placement did not is not found; the ECO stage has not passed on the rebuild.
+- The marker, read from that round's database (eco-failed.odb) with OpenDB's wire decoder in a scratch
+  session: the net runs from an inverter above the SRAM (38.4, 299.2 um) to a hold buffer right of it (43.4,
+  285.7 um), down M3 on the track next to the SRAM's right edge (x 40.941 um; the SRAM, mirrored, ends at
+  40.912 um with its M1 to M3 obstruction over its whole area and its M4 pins at that edge), and drops to M2
+  at y 289.935 um. The VIA23 cut's M2 enclosure reaches 14 nm either side of its centre (the kit's technology
+  LEF), so it ends at 40.927 um, 15 nm from the SRAM's M2 obstruction, against 18 nm minimum spacing on M2:
+  the marker's box exactly. The base flow's routing took the net elsewhere.
+- A finishing step after the routing (flow/bcu/eco_route_finish.tcl, d899cbb): the nets that the router's
+  report names lose their wires and are routed again, twice at most. Run from round 1's start, the routing
+  reproduced the same passes (11,447, 988, then 1) and the same marker; the finishing pass cleared the one
+  net and routed it again, and the router's first pass, which walks the whole die (30 minutes at 12
+  threads), rebuilt the same via: 1 violation. Its second pass walks the whole die again; it was stopped.
+- The finishing step now (2551215) clears every signal net with a wire within 1 um of a marker (41 nets here,
+  among them the SRAM's address and write-data nets at that edge; 2 um in a second pass), and where the
+  marker lies against a macro it puts a routing obstruction on the next layer up over the marker (here M3,
+  40.862 to 40.977 um across, 289.43 to 290.44 um along, which takes the two tracks next to the SRAM's edge),
+  so that no via can be dropped there; one router pass each, the obstructions are taken out afterwards.
+  Seen on eco-failed.odb in a scratch session that stops before routing (ECO_FINISH_TRIAL=1); it also stops on
+  a report naming a net that the database lacks, on a report with no marker and on a missing report. Round 1
+  was started again from its start with it.
 
 Flat skew of the rebuild, and a fourth ECO round
 ================================================

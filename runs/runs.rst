@@ -505,3 +505,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 1
      - 
      - closure.rst
+   * - that build's top, ECO round 1 again with the finishing step of d899cbb (the marker's net alone routed again)
+     - bcu
+     - 39cf16f
+     - detailed route as before (11,447, 988, then 1); finishing pass: the router's first pass rebuilt the same via (1 violation); stopped in its second pass
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - closure.rst
