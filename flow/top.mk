@@ -263,7 +263,7 @@ $(TOP_BUILD)/eco_round1.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum
 TOP_ECO_SIZE_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_size
 TOP_ECO_SIZE_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) ECO_TILE_PIN_SLEW=320 ECO_SIZE_SLEW_MARGIN=30
 
-$(TOP_STAMPS)/eco_size.sum: STAMP_FILES = $(TOP_CONFIG)/eco_size.tcl
+$(TOP_STAMPS)/eco_size.sum: STAMP_FILES = $(TOP_CONFIG)/eco_size.tcl $(TOP_CONFIG)/eco_route_finish.tcl
 $(TOP_STAMPS)/eco_size.sum: STAMP_TEXT = $(TOP_ECO_SIZE_SETTINGS) $(TOP_LATE_DONT_USE)
 
 $(TOP_BUILD)/eco_round2.odb: $(TOP_BUILD)/eco_round1.odb $(TOP_STAMPS)/eco_size.sum
