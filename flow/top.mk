@@ -244,15 +244,23 @@ TOP_ECO_SETTINGS = ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_SETUP_MAR
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco/summary.txt $(TOP_BUILD)/eco.gds
 
-$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG)/eco.tcl $(TOP_CONFIG)/eco_route_finish.tcl
+$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG)/eco.tcl
 $(TOP_STAMPS)/eco.sum: STAMP_TEXT = $(TOP_ECO_SETTINGS) $(TOP_LATE_DONT_USE)
 
-$(TOP_BUILD)/eco_round1.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum
+# the first round in two stages: its repair and routing end in eco_routed.odb with the router's markers, and
+# the finishing stage (routing again around a few markers, fillers) is redone alone when it changes
+$(TOP_ECO_RESULTS)/eco_routed.odb: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/eco.sum
 	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $@ $(TOP_ECO_RESULTS)/eco_routed_drvs.txt $(TOP_ECO_RESULTS)/eco_routed_drc.rpt
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_SETTINGS) \
 		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+
+$(TOP_STAMPS)/eco_finish.sum: STAMP_FILES = $(TOP_CONFIG)/eco_finish.tcl $(TOP_CONFIG)/eco_route_finish.tcl
+
+$(TOP_BUILD)/eco_round1.odb: $(TOP_ECO_RESULTS)/eco_routed.odb $(TOP_STAMPS)/eco_finish.sum
+	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_finish.tcl) RUN_LOG_NAME_STEM=6_0_eco_finish run
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 

@@ -2,8 +2,9 @@
 # the tiles' input pins held to the library's slew limit, setup by sizing, hold by delay cells, then the
 # clock pins over the slew target, slew and load.
 # Only new and changed cells move; the nets whose pins changed lose their wires and are routed again,
-# the rest of the routing stays. Writes 6_1_fill.odb and .sdc, from which the stock final report and GDS
-# follow.
+# the rest of the routing stays. Writes eco_routed.odb with the router's markers; eco_finish.tcl then routes
+# again around a few markers, places the fillers and writes 6_1_fill.odb and .sdc, from which the stock final
+# report and GDS follow.
 #
 # Parasitics: setup and hold are repaired on the base variant's extracted SPEF at each corner, where the
 # nets that the ECO creates are timed without wires. The slew repair reads wire estimates from the
@@ -403,16 +404,24 @@ while { 1 } {
   }
   utl::warn FLW 969 "routing attempt $attempt: $message; [clear_wires] more wires removed around $name"
 }
-# a few violations left after the router's last pass: their nets are routed again (eco_route_finish.tcl)
-source [file join [file dirname [info script]] eco_route_finish.tcl]
-set violations [finish_routing $block $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(REPORTS_DIR)/eco_congestion.rpt]
-if { $violations > 0 } {
+# the routed database is written with the router's markers beside it; the finishing stage (eco_finish.tcl)
+# routes again around a few markers and places the fillers, so that a change there does not route the die
+# again. More than ECO_FINISH_MAX markers stop the round here
+set violations [detailed_route_num_drvs]
+set most [expr { [env_var_exists_and_non_empty ECO_FINISH_MAX] ? $::env(ECO_FINISH_MAX) : 20 }]
+if { $violations > $most } {
   orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
   error "ECO routing left $violations violations"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if { [file exists $::env(REPORTS_DIR)/eco_route_drc.rpt] } {
+  file copy -force $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_routed_drc.rpt
+} elseif { $violations == 0 } {
+  close [open $::env(RESULTS_DIR)/eco_routed_drc.rpt w]
+} else {
+  error "the router counted $violations violations and wrote no report"
+}
+set handle [open $::env(RESULTS_DIR)/eco_routed_drvs.txt w]
+puts $handle $violations
+close $handle
+utl::info FLW 983 "routed with $violations violations; database eco_routed.odb"
+orfs_write_db $::env(RESULTS_DIR)/eco_routed.odb

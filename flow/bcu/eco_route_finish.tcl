@@ -1,4 +1,5 @@
-# Finishing of an ECO round's routing, sourced by eco.tcl and eco_skew.tcl.
+# Finishing of an ECO round's routing, sourced by eco_finish.tcl (the first round's finishing stage),
+# eco_size.tcl and eco_skew.tcl.
 #
 # The detailed router can stand at a few violations from an early pass to its last: on the clean rebuild of
 # flow cd1690c, the first round's routing of every net went 11,447, 988, 498, 11 violations and then stood
@@ -7,17 +8,19 @@
 # down M3 on the track next to the SRAM's edge (x 40.941 um, the edge at 40.912 um) and dropped to M2 there:
 # the VIA23 cut's M2 enclosure (14 nm each side of the cut's centre) ends 15 nm from the SRAM's M2
 # obstruction, against 18 nm spacing. Routing that net again alone from fresh guides made the same wire in
-# the router's first pass (the pass walks the whole die, 30 minutes at 12 threads).
+# the router's first pass (which walks the whole die, 30 minutes at 12 threads). Clearing every signal net
+# within 1 um of the marker as well (41 nets, some of them long) left 171 violations after that pass and 78
+# halfway through the next.
 #
-# So a finishing pass clears, around each marker, every signal net with a wire within ECO_FINISH_WINDOW um
-# of it (twice that in the second pass) as well as the nets that the marker names (and a named standard
-# cell's signal nets; a named macro is not cleared, its pins carry a whole bus); where the marker lies
-# against a macro, a routing obstruction on the next layer up over the marker (50 nm each side across that
-# layer's tracks, 0.5 um along them) keeps the router from dropping a via there. The router then routes the
-# cleared nets among the standing wires for ECO_FINISH_ITERATIONS of its passes, and the obstructions are
-# taken out again (taking one out cannot make a violation). At most ECO_FINISH_PASSES such passes, and only
-# when no more than ECO_FINISH_MAX violations are left; otherwise, or when a marker names nothing that can be
-# cleared, the round stops.
+# So a finishing pass clears the nets that each marker names (and a named standard cell's signal nets; a
+# named macro is not cleared, its pins carry a whole bus), and, where the marker lies against a macro, puts a
+# routing obstruction on the next layer up over the marker (50 nm each side across that layer's tracks,
+# 0.5 um along them), so that the router cannot drop a via there again. ECO_FINISH_WINDOW (um, default 0)
+# clears as well every signal net with a wire that near a marker. The router then routes the cleared nets
+# among the standing wires for its first ECO_FINISH_ITERATIONS + 1 passes, and the obstructions are taken out
+# again (taking one out cannot make a violation). At most ECO_FINISH_PASSES such passes, and only when no
+# more than ECO_FINISH_MAX violations are left; otherwise, or when the report does not hold one marker for
+# each violation counted, or a marker names nothing that can be cleared, the round stops.
 
 # the markers of the router's report: a list of {nets box layer macro}, nets a dict of database nets, box in
 # database units; an unknown name, a marker without a box, or a marker naming nothing to clear stops the round
@@ -123,20 +126,23 @@ proc wire_meets { wire box } {
   return $meets
 }
 
-# routes again the nets around the markers left after detailed routing; returns the violations left
-proc finish_routing { block report congestion_report } {
-  set violations [detailed_route_num_drvs]
+# routes again the nets of the markers that detailed routing left (violations: the router's count, which
+# the report must match); returns the violations left
+proc finish_routing { block report congestion_report violations } {
   set passes [expr { [env_var_exists_and_non_empty ECO_FINISH_PASSES] ? $::env(ECO_FINISH_PASSES) : 2 }]
   set most [expr { [env_var_exists_and_non_empty ECO_FINISH_MAX] ? $::env(ECO_FINISH_MAX) : 20 }]
-  set window [expr { [env_var_exists_and_non_empty ECO_FINISH_WINDOW] ? $::env(ECO_FINISH_WINDOW) : 1.0 }]
+  set window [expr { [env_var_exists_and_non_empty ECO_FINISH_WINDOW] ? $::env(ECO_FINISH_WINDOW) : 0 }]
   set iterations [expr { [env_var_exists_and_non_empty ECO_FINISH_ITERATIONS] ? $::env(ECO_FINISH_ITERATIONS) : 1 }]
   set tech [ord::get_db_tech]
   set unit [$tech getDbUnitsPerMicron]
   set pass 0
   while { $violations > 0 && $violations <= $most && $pass < $passes } {
     incr pass
-    set reach [expr { round($window * $pass * $unit) }]
+    set reach [expr { round($window * $unit) }]
     set markers [read_markers $block $report]
+    if { [llength $markers] != $violations } {
+      error "router report $report holds [llength $markers] markers against $violations violations counted"
+    }
     set nets [dict create]
     set windows {}
     set obstructions {}
@@ -164,7 +170,11 @@ proc finish_routing { block report congestion_report } {
         lappend obstructions $obstruction
       }
     }
-    foreach net [$block getNets] {
+    set candidates {}
+    if { $reach > 0 } {
+      set candidates [$block getNets]
+    }
+    foreach net $candidates {
       if { [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $nets [$net getName]] } {
         continue
       }
@@ -188,7 +198,7 @@ proc finish_routing { block report congestion_report } {
       }
     }
     utl::warn FLW 980 [format "finishing pass %d: %d violations left; %d nets within %.1f um of their markers, %d wires removed, %d obstructions over a via site beside a macro; routed again for %d router passes" \
-      $pass $violations [dict size $nets] [expr { double($reach) / $unit }] $cleared [llength $obstructions] $iterations]
+      $pass $violations [dict size $nets] [expr { double($reach) / $unit }] $cleared [llength $obstructions] [expr { $iterations + 1 }]]
     if { [env_var_equals ECO_FINISH_TRIAL 1] } {
       utl::info FLW 982 "nets: [join [dict keys $nets] {, }]"
       foreach obstruction $obstructions {

@@ -150,7 +150,7 @@ if { $cleared } {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_size_route_drc.rpt -verbose 1
   # a few violations left after the router's last pass: the nets around them are routed again
   source [file join [file dirname [info script]] eco_route_finish.tcl]
-  set violations [finish_routing $block $::env(REPORTS_DIR)/eco_size_route_drc.rpt $::env(REPORTS_DIR)/eco_size_congestion.rpt]
+  set violations [finish_routing $block $::env(REPORTS_DIR)/eco_size_route_drc.rpt $::env(REPORTS_DIR)/eco_size_congestion.rpt [detailed_route_num_drvs]]
   if { $violations > 0 } {
     orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
     error "ECO routing left $violations violations"

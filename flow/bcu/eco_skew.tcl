@@ -444,7 +444,7 @@ if { [dict size $new] } {
     utl::warn FLW 979 "routing attempt $attempt: $message; [clear_wires] more wires removed around $name"
   }
   source [file join [file dirname [info script]] eco_route_finish.tcl]
-  set violations [finish_routing $block $::env(REPORTS_DIR)/eco_skew_route_drc.rpt $::env(REPORTS_DIR)/eco_skew_congestion.rpt]
+  set violations [finish_routing $block $::env(REPORTS_DIR)/eco_skew_route_drc.rpt $::env(REPORTS_DIR)/eco_skew_congestion.rpt [detailed_route_num_drvs]]
   if { $violations > 0 } {
     orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
     error "ECO routing left $violations violations"
