@@ -674,6 +674,21 @@ database on (the SDC changed; the synthesis netlist did not).
   Seen on eco-failed.odb in a scratch session that stops before routing (ECO_FINISH_TRIAL=1); it also stops on
   a report naming a net that the database lacks, on a report with no marker and on a missing report. Round 1
   was started again from its start with it.
+- That run (2551215) reproduced the routing again (11,447, 988, then 1 from the fifth pass, 64 passes), and
+  its finishing pass cleared the 41 nets and put the obstruction. Routing 41 nets again at once, some of them
+  long (test_mode and the error flag among them), left 171 violations after the router's first pass (M2 to
+  M5: 69 shorts, 39 end-of-line keep-outs, 25 recheck, 12 metal spacing, 16 cut spacing, 10 end-of-line) and
+  78 halfway through its second, more than the 20 that the step takes on; it was stopped there.
+- Since 0863204 the first round has two stages, so that a change to the finishing no longer routes the die
+  again: eco.tcl ends in eco_routed.odb with the router's count and its report beside it (more than 20
+  violations stop it there), and flow/bcu/eco_finish.tcl (its own content stamp with eco_route_finish.tcl)
+  routes again around the markers, places the fillers and writes the round's database. A finishing pass now
+  clears only the nets that each marker names, and keeps the obstruction over a via site beside a macro;
+  ECO_FINISH_WINDOW (default 0) can widen it. Seen in a scratch session on that database, the 43bf34b run's
+  routed state kept apart (stopping before routing): one net cleared, the M3 obstruction as above; the
+  check that the report holds one marker for each violation counted stops it when told of two. Rounds 2
+  and 4 call the same step after their routing. The first round was started again from its start with it;
+  its routing stage takes about 110 minutes before the finishing.
 
 Flat skew of the rebuild, and a fourth ECO round
 ================================================

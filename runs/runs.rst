@@ -516,3 +516,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 1
      - 
      - closure.rst
+   * - that build's top, ECO round 1 again with the finishing step of 2551215 (every signal net within 1 um of the marker, 41 nets, and an M3 obstruction over the via site)
+     - bcu
+     - 39cf16f
+     - detailed route as before (then 1); finishing: 171 violations after the router's first pass, 78 halfway through its second; stopped
+     - 
+     - 
+     - 
+     - 
+     - 78
+     - 
+     - closure.rst

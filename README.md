@@ -33,9 +33,11 @@ flow from a clean checkout (the tile's part of `make signoff` passed there, and 
 run, runs/release.rst) routed the top with 0 violations; its stage figure of flat skew read 112.2 ps at SS,
 which the fourth round is for, and its ECO stopped twice on causes now mended (runs/closure.rst, Rebuild of
 the current flow, Flat skew of the rebuild). Routing every net again, its first ECO round stopped at one
-M2 spacing violation (a write-data wire at a reorder SRAM's pin edge), so the ECO stage has not passed on
-the rebuild; the top
-of the current flow is not signed off, and release 1.0 has not been made.
+M2 spacing violation: a via dropped from the M3 track next to a reorder SRAM's edge, 15 nm from the SRAM's
+M2 obstruction. Routing that net again alone rebuilt it, and routing the 41 nets within 1 um of it left 171
+violations; the first round now ends its routing in a database of its own, and a finishing stage routes the
+marker's nets again with the via site blocked (0863204, runs/closure.rst). The ECO stage has not passed on
+the rebuild; the top of the current flow is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -90,7 +92,7 @@ Verilog, KLayout and Python 3.11.
     make tile-final     # bcu_tile to GDS; make tile-views writes its LEF, Liberty, netlist and SPEF
     make top-final      # bcu to GDS with the routed tile's views; make top-image draws it
     make top-eco        # the ECO stage on the routed top, four rounds: tile input slew, timing, clock pins
-                        # and slew; then the first round's delay-cell repeaters and slow buffers sized in
+                        # and slew, routed, then a finishing stage for the router's last few markers; then the first round's delay-cell repeaters and slow buffers sized in
                         # place; then hold misses left by that routing mended by a slower Vt, no wire changed;
                         # then a buffer on the leaf net of the registers that the tree reaches too early for
                         # the flat skew target (make top-eco-skew-trial reports it and writes nothing)
