@@ -689,6 +689,18 @@ database on (the SDC changed; the synthesis netlist did not).
   check that the report holds one marker for each violation counted stops it when told of two. Rounds 2
   and 4 call the same step after their routing. The first round was started again from its start with it;
   its routing stage takes about 110 minutes before the finishing.
+- The routing stage of 0863204 reproduced the routing once more (11,447, 988, then 1; FLW-0983 "routed
+  with 1 violations", the same marker) and wrote eco_routed.odb in 107 minutes. The finishing stage, in a
+  session of its own, cleared the one net and blocked the via site, called a new global route, and the
+  router's first pass read 249 violations, every one a Metal Spacing on M1 (93) or M2 (156), around wires
+  that had stood clean in the routing session; it was stopped in its second pass. The same signature (a
+  few hundred M1 and M2 spacing markers, many a clock net against a supply rail) stopped both incremental
+  attempts at the start of this rebuild's ECO, each of which also ran a new global route in a session that
+  had loaded a routed database. The likely cause, not yet confirmed by a run: the new global route gives
+  nets other guides than those their standing wires were routed on. Since 3c7abf3 the finishing calls no
+  global route, and the router takes each net's guides from the database, as the base flow's detailed
+  routing does on 5_1_grt.odb in a session of its own. The finishing stage was started again with it at
+  the end of this stop; its outcome is not recorded here.
 
 Flat skew of the rebuild, and a fourth ECO round
 ================================================

@@ -527,3 +527,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 78
      - 
      - closure.rst
+   * - that build's top, ECO round 1 in two stages (0863204): routing stage, then the finishing stage in its own session with a new global route
+     - bcu
+     - 39cf16f
+     - routing: 11,447, 988, then 1 (eco_routed.odb); finishing: 249 Metal Spacing on M1 and M2 after the router's first pass; stopped
+     - 
+     - 
+     - 
+     - 
+     - 249
+     - 
+     - closure.rst
