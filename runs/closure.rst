@@ -699,8 +699,11 @@ database on (the SDC changed; the synthesis netlist did not).
   had loaded a routed database. The likely cause, not yet confirmed by a run: the new global route gives
   nets other guides than those their standing wires were routed on. Since 3c7abf3 the finishing calls no
   global route, and the router takes each net's guides from the database, as the base flow's detailed
-  routing does on 5_1_grt.odb in a session of its own. The finishing stage was started again with it at
-  the end of this stop; its outcome is not recorded here.
+  routing does on 5_1_grt.odb in a session of its own. Run again with it (3c7abf3), the finishing stage's
+  first router pass read 81, 123, 129 and 169 violations at 10 to 40% of the die, as before: the new global
+  route is not the cause, and that hypothesis is refuted. The router in a new session that loads the routed
+  database finds markers among wires that the routing session's router had left clean; what the database
+  loses or changes between the two sessions is not found. The run was stopped at 40% of its first pass.
 
 Flat skew of the rebuild, and a fourth ECO round
 ================================================

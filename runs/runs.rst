@@ -538,3 +538,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 249
      - 
      - closure.rst
+   * - the finishing stage again without the new global route (3c7abf3)
+     - bcu
+     - 39cf16f
+     - router's first pass: 81, 123, 129, 169 violations at 10 to 40% of the die; stopped (the global route is not the cause)
+     - 
+     - 
+     - 
+     - 
+     - 169
+     - 
+     - closure.rst

@@ -209,10 +209,10 @@ proc finish_routing { block report congestion_report violations } {
     }
     # no new global route: the router takes each net's guides from the database, those that its routing
     # used, as the base flow's detailed routing does on 5_1_grt.odb in a session of its own. In the first
-    # round's finishing stage, a session of its own, a new global route gave the nets other guides, and the
-    # router's first pass then read 249 Metal Spacing markers on M1 and M2 (93 and 156) around wires that
-    # had stood clean (against 1 in the routing session; not yet seen on a run without it);
-    # congestion_report stays unused
+    # round's finishing stage, a session of its own, the router's first pass read 249 Metal Spacing markers
+    # on M1 and M2 (93 and 156) around wires that had stood clean in the routing session (1 marker) after a
+    # new global route, and 169 at 40% of the die without one: the router in a new session finds markers
+    # that the routing session's did not, cause not found; congestion_report stays unused
     detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
     set violations [detailed_route_num_drvs]
     foreach obstruction $obstructions {
