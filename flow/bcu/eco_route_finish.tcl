@@ -132,7 +132,7 @@ proc finish_routing { block report congestion_report violations } {
   set passes [expr { [env_var_exists_and_non_empty ECO_FINISH_PASSES] ? $::env(ECO_FINISH_PASSES) : 2 }]
   set most [expr { [env_var_exists_and_non_empty ECO_FINISH_MAX] ? $::env(ECO_FINISH_MAX) : 20 }]
   set window [expr { [env_var_exists_and_non_empty ECO_FINISH_WINDOW] ? $::env(ECO_FINISH_WINDOW) : 0 }]
-  set iterations [expr { [env_var_exists_and_non_empty ECO_FINISH_ITERATIONS] ? $::env(ECO_FINISH_ITERATIONS) : 1 }]
+  set iterations [expr { [env_var_exists_and_non_empty ECO_FINISH_ITERATIONS] ? $::env(ECO_FINISH_ITERATIONS) : 20 }]
   set tech [ord::get_db_tech]
   set unit [$tech getDbUnitsPerMicron]
   set pass 0
@@ -208,11 +208,14 @@ proc finish_routing { block report congestion_report violations } {
       return $violations
     }
     # no new global route: the router takes each net's guides from the database, those that its routing
-    # used, as the base flow's detailed routing does on 5_1_grt.odb in a session of its own. In the first
-    # round's finishing stage, a session of its own, the router's first pass read 249 Metal Spacing markers
-    # on M1 and M2 (93 and 156) around wires that had stood clean in the routing session (1 marker) after a
-    # new global route, and 169 at 40% of the die without one: the router in a new session finds markers
-    # that the routing session's did not, cause not found; congestion_report stays unused
+    # used, as the base flow's detailed routing does on 5_1_grt.odb in a session of its own.
+    # In a session that loads a routed database the router's first two passes walk the whole die and route
+    # again the wires of every window they open (about 30 minutes each at 12 threads), and leave hundreds of
+    # markers that its later passes, which open windows at markers only (a few minutes each), clear: on the
+    # second rebuild of flow 0eac362 the first round read 3,971, 391, 254 and 0 markers after its passes 0 to
+    # 3. The finishing stage's runs of 0863204 and 3c7abf3 were stopped at 249 and 169 markers in pass 0, and
+    # so judged too early; ECO_FINISH_ITERATIONS (default 20) lets the router run on through its fast passes.
+    # congestion_report stays unused
     detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
     set violations [detailed_route_num_drvs]
     foreach obstruction $obstructions {
