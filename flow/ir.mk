@@ -23,6 +23,26 @@ IR_OPENROAD = openroad -threads $(IR_THREADS) -no_init -exit
 IR_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	--trace --trace-underscore --trace-max-array 32 -j $(IR_THREADS) --top-module ir_activity -o bench
 IR_TILE_RTL = rtl/common/bcu_pkg.sv rtl/common/bcu_csa_multiplier.sv rtl/common/bcu_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+IR_TOP_BENCH = tb/bcu_tb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/bcu_tb.sv
+
+# content stamps of each step's scripts, benches and settings (flow/stamp.mk): a step is redone when their
+# content changes, not their dates; the databases and files that make builds are compared by date
+IR_STAMPS = $(IR_BUILD)/stamps
+$(IR_STAMPS)/cells.sum: STAMP_FILES = scripts/ir_cells.py
+$(IR_STAMPS)/cells.sum: STAMP_TEXT = $(IR_LIBS)
+$(IR_STAMPS)/netlist.sum: STAMP_FILES = scripts/ir_netlist.tcl
+$(IR_STAMPS)/tile_bench.sum: STAMP_FILES = rtl/common/bcu_pkg.sv tb/bcu_tile_tb.sv scripts/ir_activity.sv
+$(IR_STAMPS)/tile_bench.sum: STAMP_TEXT = $(IR_VERILATOR)
+$(IR_STAMPS)/top_bench.sum: STAMP_FILES = $(IR_TILE_RTL) $(IR_TOP_BENCH) scripts/ir_activity.sv
+$(IR_STAMPS)/top_bench.sum: STAMP_TEXT = $(IR_VERILATOR)
+$(IR_STAMPS)/saif.sum: STAMP_FILES = scripts/ir_saif.py
+$(IR_STAMPS)/saif.sum: STAMP_TEXT = $(IR_TILE_RUN) $(IR_TOP_RUN) $(IR_PERIOD_NS)
+$(IR_STAMPS)/tile_ir.sum: STAMP_FILES = scripts/ir_virus.tcl constraints/bcu_tile_func.sdc
+$(IR_STAMPS)/tile_ir.sum: STAMP_TEXT = $(IR_LIBS) $(IR_TILE_SPEF)
+$(IR_STAMPS)/bumps.sum: STAMP_FILES = flow/bcu/bumps.py
+$(IR_STAMPS)/top_ir.sum: STAMP_FILES = scripts/ir_virus.tcl constraints/bcu_func.sdc signoff/bcu.limits.toml
+$(IR_STAMPS)/top_ir.sum: STAMP_TEXT = $(IR_TOP_ENV)
+$(IR_STAMPS)/trial.sum: STAMP_FILES = $(IR_TRIAL_PDN) scripts/ir_grid_trial.tcl flow/bcu/bumps.py
 
 .PHONY: virus-activity-tile virus-activity-top ir-virus-tile ir-virus-top ir-virus-selftest
 
@@ -37,33 +57,33 @@ ir-virus-top: $(IR_BUILD)/top/ir/power.txt $(IR_BUILD)/tile/ir/power.txt
 	$(IR_PYTHON) scripts/ir_check.py --level top --ir $(<D) --tile $(IR_BUILD)/tile/ir
 
 # cell models from the typical Liberty
-$(IR_BUILD)/cells.v: scripts/ir_cells.py
+$(IR_BUILD)/cells.v: $(IR_STAMPS)/cells.sum
 	mkdir -p $(IR_BUILD)
 	yosys -q -p '$(foreach lib,$(IR_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.liberty'
 	$(IR_PYTHON) scripts/ir_cells.py --models $@.liberty --liberty $(IR_LIBS) --out $@
 
 # each level's netlist, simulated by its own bench with the activity window traced
-$(IR_BUILD)/%/netlist.v: scripts/ir_netlist.tcl
+$(IR_BUILD)/%/netlist.v: $(IR_STAMPS)/netlist.sum
 	mkdir -p $(@D)
 	IR_DB=$(if $(filter tile,$*),$(IR_TILE_DB),$(IR_TOP_DB)) IR_NETLIST=$@ $(IR_OPENROAD) scripts/ir_netlist.tcl
 
 $(IR_BUILD)/tile/netlist.v: $(IR_TILE_DB)
 $(IR_BUILD)/top/netlist.v: $(IR_TOP_DB)
 
-$(IR_BUILD)/tile/sim/bench: $(IR_BUILD)/tile/netlist.v $(IR_BUILD)/cells.v tb/bcu_tile_tb.sv scripts/ir_activity.sv
+$(IR_BUILD)/tile/sim/bench: $(IR_BUILD)/tile/netlist.v $(IR_BUILD)/cells.v $(IR_STAMPS)/tile_bench.sum
 	rm -rf $(@D)
 	$(IR_VERILATOR) -DIR_BENCH=bcu_tile_tb --Mdir $(@D) -v $(abspath $(IR_BUILD)/cells.v) \
 		rtl/common/bcu_pkg.sv $(IR_BUILD)/tile/netlist.v tb/bcu_tile_tb.sv scripts/ir_activity.sv > $(@D).log 2>&1
 
 # the top's tiles run as RTL; their power comes from the tile's own virus run
-$(IR_BUILD)/top/sim/bench: $(IR_BUILD)/top/netlist.v $(IR_BUILD)/cells.v tb/bcu_tb.sv tb/bcu_tb_pkg.sv scripts/ir_activity.sv
+$(IR_BUILD)/top/sim/bench: $(IR_BUILD)/top/netlist.v $(IR_BUILD)/cells.v $(IR_STAMPS)/top_bench.sum
 	rm -rf $(@D)
 	$(IR_VERILATOR) -DIR_BENCH=bcu_tb --Mdir $(@D) -v $(abspath $(IR_BUILD)/cells.v) $(IR_TILE_RTL) \
-		$(IR_BUILD)/top/netlist.v tb/bcu_tb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/bcu_tb.sv \
+		$(IR_BUILD)/top/netlist.v $(IR_TOP_BENCH) \
 		scripts/ir_activity.sv > $(@D).log 2>&1
 
 # the trace is cut to the bench's window and kept as SAIF
-$(IR_BUILD)/%/virus.saif: $(IR_BUILD)/%/sim/bench scripts/ir_saif.py
+$(IR_BUILD)/%/virus.saif: $(IR_BUILD)/%/sim/bench $(IR_STAMPS)/saif.sum
 	$(IR_BUILD)/$*/sim/bench $(if $(filter tile,$*),$(IR_TILE_RUN),$(IR_TOP_RUN)) +period_ns=$(IR_PERIOD_NS) \
 		+activity=$(IR_BUILD)/$*/virus.vcd > $(IR_BUILD)/$*/virus.log 2>&1 || (tail -5 $(IR_BUILD)/$*/virus.log; exit 1)
 	$(IR_PYTHON) scripts/ir_saif.py --vcd $(IR_BUILD)/$*/virus.vcd --log $(IR_BUILD)/$*/virus.log \
@@ -72,16 +92,16 @@ $(IR_BUILD)/%/virus.saif: $(IR_BUILD)/%/sim/bench scripts/ir_saif.py
 	rm $(IR_BUILD)/$*/virus.vcd
 
 # drop of each rail at the virus power, with the tile fed at its M6 pins and the top at its bumps
-$(IR_BUILD)/tile/ir/power.txt: $(IR_BUILD)/tile/virus.saif $(IR_TILE_DB) scripts/ir_virus.tcl
+$(IR_BUILD)/tile/ir/power.txt: $(IR_BUILD)/tile/virus.saif $(IR_TILE_DB) $(IR_STAMPS)/tile_ir.sum
 	IR_LEVEL=tile IR_OUT=$(@D) IR_LIBS='$(IR_LIBS)' IR_DB=$(IR_TILE_DB) IR_SPEF=$(IR_TILE_SPEF) \
 		IR_SDC=constraints/bcu_tile_func.sdc IR_SAIF=$< PLATFORM_DIR=$(IR_PLATFORM) \
 		$(IR_OPENROAD) scripts/ir_virus.tcl > $(IR_BUILD)/tile/ir.log 2>&1 || (tail -5 $(IR_BUILD)/tile/ir.log; exit 1)
 
-$(IR_BUILD)/top/bumps/VDD.vsrc: $(IR_TOP_OUTLINE) flow/bcu/bumps.py
+$(IR_BUILD)/top/bumps/VDD.vsrc: $(IR_TOP_OUTLINE) $(IR_STAMPS)/bumps.sum
 	$(IR_PYTHON) flow/bcu/bumps.py --outline $(IR_TOP_OUTLINE) --out $(@D) > /dev/null
 
 $(IR_BUILD)/top/ir/power.txt: $(IR_BUILD)/top/virus.saif $(IR_BUILD)/top/bumps/VDD.vsrc $(IR_BUILD)/tile/ir/power.txt \
-		$(IR_TOP_DB) signoff/bcu.limits.toml scripts/ir_virus.tcl
+		$(IR_TOP_DB) $(IR_STAMPS)/top_ir.sum
 	IR_OUT=$(@D) IR_DB=$(IR_TOP_DB) $(IR_TOP_ENV) \
 		$(IR_OPENROAD) scripts/ir_virus.tcl > $(IR_BUILD)/top/ir.log 2>&1 || (tail -5 $(IR_BUILD)/top/ir.log; exit 1)
 
@@ -123,7 +143,7 @@ IR_TRIAL_PDN ?= flow/bcu/pdn.tcl
 IR_TRIAL_DB ?= build/ir_trial/trial.odb
 .PHONY: ir-grid-trial
 ir-grid-trial: $(IR_TRIAL_DB)
-$(IR_TRIAL_DB): $(IR_TRIAL_SOURCE) $(IR_TRIAL_PDN) scripts/ir_grid_trial.tcl $(IR_TOP_OUTLINE) flow/bcu/bumps.py
+$(IR_TRIAL_DB): $(IR_TRIAL_SOURCE) $(IR_TOP_OUTLINE) $(IR_STAMPS)/trial.sum
 	mkdir -p $(@D)/bumps
 	$(IR_PYTHON) flow/bcu/bumps.py --outline $(IR_TOP_OUTLINE) --out $(@D)/bumps > /dev/null
 	BUMP_STRAPS=$(@D)/bumps/straps.tcl IR_TRIAL_SOURCE=$(IR_TRIAL_SOURCE) IR_TRIAL_PDN=$(IR_TRIAL_PDN) IR_TRIAL_DB=$@ \
