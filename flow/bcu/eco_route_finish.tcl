@@ -126,6 +126,68 @@ proc wire_meets { wire box } {
   return $meets
 }
 
+# every point of a routed wire in order, for telling whether the router changed it
+proc wire_signature { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    lappend points $op
+    if { $op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT } {
+      lappend points [$decoder getPoint]
+    }
+  }
+  rename $decoder ""
+  return $points
+}
+
+# Detailed routing of a database that was loaded routed. The clock tree's root nets carry its non-default
+# rule (CTS_NDR_0: double spacing, 36 nm on M1 to M3). In a session that loads a routed database, the router
+# measures that spacing from the VIA12 and M1 and M2 shapes at those nets' pins to the supply rails and marks
+# each: on the first round's routed database of the rebuild of flow cd1690c its first pass, with no net
+# cleared, read 250 Metal Spacing markers on M1 and M2, 249 of them a supply rail against one of 64 of the 66
+# nets with the rule, and its later passes changed no wire (the one other marker was the via beside reorder
+# SRAM 0). The routing session's router, which had routed those nets, marked none of them, and the rails and
+# pins keep the kit's 18 nm spacing. So the rule is taken off each net that it governs and that keeps its
+# wires, for this routing only, and put back after it; a net whose wires were cleared keeps the rule and is
+# routed with it. The router is not meant to touch the kept nets' wires: if it changed any of them, the
+# round stops, since that wire would then stand without the rule's spacing. The nets routed here may pass a
+# kept clock wire at the kit's spacing instead of the rule's double spacing.
+proc route_keeping_ndr { block args } {
+  set kept {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    set wire [$net getWire]
+    if { $rule eq "NULL" || $wire eq "NULL" } {
+      continue
+    }
+    lappend kept [list $net $rule [wire_signature $wire]]
+    $net setNonDefaultRule NULL
+  }
+  utl::info FLW 987 "non-default rule off [llength $kept] routed nets for this routing"
+  set failed [catch { detailed_route {*}$args } message options]
+  set changed {}
+  foreach item $kept {
+    lassign $item net rule signature
+    $net setNonDefaultRule $rule
+    set wire [$net getWire]
+    if { $wire eq "NULL" || [wire_signature $wire] ne $signature } {
+      lappend changed [$net getName]
+    }
+  }
+  if { $failed } {
+    return -options $options $message
+  }
+  if { [llength $changed] } {
+    error "the router changed the wires of [llength $changed] nets routed with the non-default rule: [join $changed {, }]"
+  }
+  utl::info FLW 988 "non-default rule back on [llength $kept] nets, their wires unchanged"
+}
+
 # routes again the nets of the markers that detailed routing left (violations: the router's count, which
 # the report must match); returns the violations left
 proc finish_routing { block report congestion_report violations } {
@@ -216,7 +278,7 @@ proc finish_routing { block report congestion_report violations } {
     # 3. The finishing stage's runs of 0863204 and 3c7abf3 were stopped at 249 and 169 markers in pass 0, and
     # so judged too early; ECO_FINISH_ITERATIONS (default 20) lets the router run on through its fast passes.
     # congestion_report stays unused
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
+    route_keeping_ndr $block -output_drc $report -verbose 1 -droute_end_iter $iterations
     set violations [detailed_route_num_drvs]
     foreach obstruction $obstructions {
       odb::dbObstruction_destroy $obstruction

@@ -147,9 +147,11 @@ utl::info FLW 985 "[dict size $sized] cells resized, [dict size $touched] nets t
 if { $cleared } {
   source $::env(FASTROUTE_TCL)
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_size_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_size_route_drc.rpt -verbose 1
-  # a few violations left after the router's last pass: the nets around them are routed again
+  # the clock tree's non-default rule stays off the nets that keep their wires while the router runs
+  # (eco_route_finish.tcl); a few violations left after the router's last pass: the nets around them are
+  # routed again
   source [file join [file dirname [info script]] eco_route_finish.tcl]
+  route_keeping_ndr $block -output_drc $::env(REPORTS_DIR)/eco_size_route_drc.rpt -verbose 1
   set violations [finish_routing $block $::env(REPORTS_DIR)/eco_size_route_drc.rpt $::env(REPORTS_DIR)/eco_size_congestion.rpt [detailed_route_num_drvs]]
   if { $violations > 0 } {
     orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb

@@ -394,6 +394,8 @@ if { [env_var_equals ECO_TRIAL 2] } {
 }
 if { [dict size $new] } {
   source $::env(FASTROUTE_TCL)
+  # route_keeping_ndr and finish_routing; with every wire removed no net keeps the rule off
+  source [file join [file dirname [info script]] eco_route_finish.tcl]
   set attempt 0
   set attempts 3
   if { [env_var_equals ECO_FULL_ROUTE 1] } {
@@ -403,7 +405,7 @@ if { [dict size $new] } {
   while { 1 } {
     incr attempt
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco_skew_congestion.rpt
-    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_skew_route_drc.rpt -verbose 1 } message] } {
+    if { ![catch { route_keeping_ndr $block -output_drc $::env(REPORTS_DIR)/eco_skew_route_drc.rpt -verbose 1 } message] } {
       break
     }
     set name [last_unreachable_pin]
@@ -443,7 +445,6 @@ if { [dict size $new] } {
     }
     utl::warn FLW 979 "routing attempt $attempt: $message; [clear_wires] more wires removed around $name"
   }
-  source [file join [file dirname [info script]] eco_route_finish.tcl]
   set violations [finish_routing $block $::env(REPORTS_DIR)/eco_skew_route_drc.rpt $::env(REPORTS_DIR)/eco_skew_congestion.rpt [detailed_route_num_drvs]]
   if { $violations > 0 } {
     orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
