@@ -704,6 +704,29 @@ database on (the SDC changed; the synthesis netlist did not).
   route is not the cause, and that hypothesis is refuted. The router in a new session that loads the routed
   database finds markers among wires that the routing session's router had left clean; what the database
   loses or changes between the two sessions is not found. The run was stopped at 40% of its first pass.
+- The finishing stage with the router running on through its fast passes (729d369, ECO_FINISH_ITERATIONS
+  20; an earlier rebuild's first round had read 3,971, 391, 254 and 0 markers after its passes 0 to 3) read
+  261 markers after its first pass and 250 after its second, with the total wire length unchanged
+  (489,942 um): the router changed no wire, and the markers were not its intermediate state. It was
+  stopped in its third pass.
+- The markers read at last (a scratch session on eco_routed.odb, the router's first pass alone with no net
+  cleared, -droute_end_iter 0, 30 minutes at 12 threads): 250 Metal Spacing, 249 of them a supply rail (VDD
+  or VSS) against a clock net on M1 or M2 at a pin, the 250th the via beside reorder SRAM 0. Of the 86
+  signal and clock nets that the markers name, 64 carry the clock tree's non-default rule (CTS_NDR_0 and
+  CTS_NDR_1, 36 nm spacing on M1 to M3 against the kit's 18), 64 of the 66 nets with it; most are the roots
+  behind the scaler's clock gates and the tables' read clocks, as in the incremental attempts at the start of
+  this ECO. So a router in a session that loads a routed database measures the rule's double spacing from
+  those nets' pin shapes and vias to the rails, which the routing session's router, having routed the nets
+  itself, did not; the pins and rails keep the kit's spacing. The rule is design intent of the flow, not a
+  rule of the kit's deck.
+- Fix (42509a6, flow/bcu/eco_route_finish.tcl route_keeping_ndr, used by the finishing stage and by rounds 2
+  and 4): for each routing of a loaded database, the rule comes off every net that has it and keeps its
+  wires, and goes back on after; a net whose wires were cleared keeps it and is routed with it. If the
+  router changed a kept net's wire the round stops (seen to stop in a scratch session when a stub router
+  destroyed clk_regs's wire; with a stub that changes nothing it passes and puts the rule back on all 66
+  nets). The cost: a net routed again beside a kept clock root may pass it at the kit's spacing, not the
+  rule's. eco.tcl's own incremental mode (ECO_FULL_ROUTE=0, not the default) does not use it yet, since a
+  change there routes the die again.
 
 Flat skew of the rebuild, and a fourth ECO round
 ================================================

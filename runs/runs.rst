@@ -549,3 +549,25 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 169
      - 
      - closure.rst
+   * - the finishing stage with the router's fast passes (729d369, ECO_FINISH_ITERATIONS 20)
+     - bcu
+     - 39cf16f
+     - router's passes 0 and 1: 261 and 250 violations, wire length unchanged; stopped in pass 2
+     - 
+     - 
+     - 
+     - 
+     - 250
+     - 
+     - closure.rst
+   * - scratch: the router's first pass alone on eco_routed.odb (no net cleared)
+     - bcu
+     - 39cf16f
+     - 250 Metal Spacing markers read: 249 a supply rail against one of 64 nets with the clock tree's non-default rule, 1 the via beside reorder SRAM 0
+     - 
+     - 
+     - 
+     - 
+     - 250
+     - 
+     - closure.rst
