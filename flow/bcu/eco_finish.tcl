@@ -19,8 +19,13 @@ if { $violations > 0 } {
   source [file join [file dirname [info script]] eco_route_finish.tcl]
   source $::env(FASTROUTE_TCL)
   file copy -force $::env(RESULTS_DIR)/eco_routed_drc.rpt $::env(REPORTS_DIR)/eco_finish_drc.rpt
-  set violations [finish_routing $block $::env(REPORTS_DIR)/eco_finish_drc.rpt \
-    $::env(REPORTS_DIR)/eco_finish_congestion.rpt $violations]
+  if { [catch { finish_routing $block $::env(REPORTS_DIR)/eco_finish_drc.rpt \
+      $::env(REPORTS_DIR)/eco_finish_congestion.rpt $violations } result] } {
+    # the routed state is kept for a look at what stopped it
+    orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
+    error $result
+  }
+  set violations $result
   if { $violations > 0 } {
     orfs_write_db $::env(RESULTS_DIR)/eco-failed.odb
     error "ECO routing left $violations violations"

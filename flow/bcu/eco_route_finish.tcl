@@ -15,7 +15,8 @@
 # So a finishing pass clears the nets that each marker names (and a named standard cell's signal nets; a
 # named macro is not cleared, its pins carry a whole bus), and, where the marker lies against a macro, puts a
 # routing obstruction on the next layer up over the marker (50 nm each side across that layer's tracks,
-# 0.5 um along them), so that the router cannot drop a via there again. ECO_FINISH_WINDOW (um, default 0)
+# ECO_FINISH_ALONG um along them, default 5), so that the router cannot drop a via there again. With 0.5 um
+# along, the first round's via beside reorder SRAM 0 came back 0.58 um further along the same track. ECO_FINISH_WINDOW (um, default 0)
 # clears as well every signal net with a wire that near a marker. The router then routes the cleared nets
 # among the standing wires for its first ECO_FINISH_ITERATIONS + 1 passes, and the obstructions are taken out
 # again (taking one out cannot make a violation). At most ECO_FINISH_PASSES such passes, and only when no
@@ -126,23 +127,36 @@ proc wire_meets { wire box } {
   return $meets
 }
 
-# every point of a routed wire in order, for telling whether the router changed it
+# what a routed wire is, independent of how the router writes it back: its path length and each via with its
+# place (the router writes every net's wires again at its end, in an order of its own, so that the wire's
+# encoding changes where its shapes do not)
 proc wire_signature { wire } {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set points {}
+  set vias {}
+  set last {}
+  set length 0
   while { 1 } {
     set op [$decoder next]
     if { $op == $::odb::dbWireDecoder_END_DECODE } {
       break
     }
-    lappend points $op
-    if { $op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT } {
-      lappend points [$decoder getPoint]
+    if { $op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT } {
+      set last {}
+    } elseif { $op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $last ne "" } {
+        incr length [expr { abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1]) }]
+      }
+      set last $point
+    } elseif { $op == $::odb::dbWireDecoder_TECH_VIA } {
+      lappend vias "[[$decoder getTechVia] getName] $last"
+    } elseif { $op == $::odb::dbWireDecoder_VIA } {
+      lappend vias "[[$decoder getVia] getName] $last"
     }
   }
   rename $decoder ""
-  return $points
+  return [list $length [lsort $vias]]
 }
 
 # Detailed routing of a database that was loaded routed. The clock tree's root nets carry its non-default
@@ -195,6 +209,7 @@ proc finish_routing { block report congestion_report violations } {
   set most [expr { [env_var_exists_and_non_empty ECO_FINISH_MAX] ? $::env(ECO_FINISH_MAX) : 20 }]
   set window [expr { [env_var_exists_and_non_empty ECO_FINISH_WINDOW] ? $::env(ECO_FINISH_WINDOW) : 0 }]
   set iterations [expr { [env_var_exists_and_non_empty ECO_FINISH_ITERATIONS] ? $::env(ECO_FINISH_ITERATIONS) : 20 }]
+  set along_um [expr { [env_var_exists_and_non_empty ECO_FINISH_ALONG] ? $::env(ECO_FINISH_ALONG) : 5 }]
   set tech [ord::get_db_tech]
   set unit [$tech getDbUnitsPerMicron]
   set pass 0
@@ -221,7 +236,7 @@ proc finish_routing { block report congestion_report violations } {
       set upper [expr { $cut eq "NULL" ? "NULL" : [$cut getUpperLayer] }]
       if { $macro && $upper ne "NULL" && [$upper getType] eq "ROUTING" } {
         set across [expr { round(0.05 * $unit) }]
-        set along [expr { round(0.5 * $unit) }]
+        set along [expr { round($along_um * $unit) }]
         if { [$upper getDirection] eq "VERTICAL" } {
           set obstruction [odb::dbObstruction_create $block $upper [expr { $x1 - $across }] [expr { $y1 - $along }] \
             [expr { $x2 + $across }] [expr { $y2 + $along }]]
@@ -271,12 +286,11 @@ proc finish_routing { block report congestion_report violations } {
     }
     # no new global route: the router takes each net's guides from the database, those that its routing
     # used, as the base flow's detailed routing does on 5_1_grt.odb in a session of its own.
-    # In a session that loads a routed database the router's first two passes walk the whole die and route
-    # again the wires of every window they open (about 30 minutes each at 12 threads), and leave hundreds of
-    # markers that its later passes, which open windows at markers only (a few minutes each), clear: on the
-    # second rebuild of flow 0eac362 the first round read 3,971, 391, 254 and 0 markers after its passes 0 to
-    # 3. The finishing stage's runs of 0863204 and 3c7abf3 were stopped at 249 and 169 markers in pass 0, and
-    # so judged too early; ECO_FINISH_ITERATIONS (default 20) lets the router run on through its fast passes.
+    # In a session that loads a routed database the router's first two passes walk the whole die (about 25
+    # minutes each at 12 threads) and its later ones open windows at markers only (seconds to minutes each);
+    # ECO_FINISH_ITERATIONS (default 20) lets it run on through those. The hundreds of markers that the
+    # first round's finishing runs of 0863204, 3c7abf3 and 729d369 read were the clock roots' non-default
+    # spacing against the rails (route_keeping_ndr above), not the router's intermediate state
     # congestion_report stays unused
     route_keeping_ndr $block -output_drc $report -verbose 1 -droute_end_iter $iterations
     set violations [detailed_route_num_drvs]
