@@ -571,3 +571,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 250
      - 
      - closure.rst
+   * - the finishing stage with the clock roots' rule off the kept nets (42509a6)
+     - bcu
+     - 39cf16f
+     - router: 12, then 1 marker to pass 21 (the SRAM via, 0.58 um past its obstruction); stopped by the kept-net check, which compared encodings (mended in d9dc18c)
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - closure.rst

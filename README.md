@@ -36,9 +36,11 @@ the current flow, Flat skew of the rebuild). Routing every net again, its first 
 M2 spacing violation: a via dropped from the M3 track next to a reorder SRAM's edge, 15 nm from the SRAM's
 M2 obstruction. Routing that net again alone rebuilt it, and routing the 41 nets within 1 um of it left 171
 violations; the first round now ends its routing in a database of its own, and a finishing stage routes the
-marker's nets again with the via site blocked (0863204); in a session of its own the router then finds
-170 to 250 M1 and M2 spacing markers among wires that had stood clean, with or without a new global route
-(3c7abf3, cause not found; runs/closure.rst). The ECO stage has not passed on
+marker's nets again with the via site blocked (0863204); in a session of its own the router then found
+250 M1 and M2 spacing markers: the clock roots' non-default double spacing measured against the supply
+rails, which the finishing now takes off the nets that keep their wires while it routes (42509a6). With
+that it stood at the one SRAM via, moved 0.58 um past its blocked site; d9dc18c blocks 5 um of the track
+and has not completed a run (runs/closure.rst). The ECO stage has not passed on
 the rebuild; the top of the current flow is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
