@@ -582,3 +582,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 1
      - 
      - closure.rst
+   * - the finishing stage of d9dc18c (5 um via-site obstruction, kept nets compared by geometry), clean clone at e5a7b63
+     - bcu
+     - 39cf16f
+     - router: 12, 1, 1, 1, 0 markers in five passes (38 min at 12 threads); wire length unchanged at 489,942 um; kept-net check passed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - closure.rst
