@@ -240,8 +240,8 @@ TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco
 # router measures on the wires it keeps in a session that loads a routed database (route_keeping_ndr,
 # eco_route_finish.tcl, now takes the rule off those nets; the first round's routing predates it)
 ECO_FULL_ROUTE ?= 1
-# the fourth round routes again only the nets of its new buffers and of their row neighbours (0, the
-# default), through route_keeping_ndr: every wire that the first three rounds judged on their extraction
+# the skew round routes again only the nets of its new buffers and of their row neighbours (0, the
+# default), through route_keeping_ndr: every wire that the first two rounds judged on their extraction
 # stays, and the round costs the router's passes over the die, not a routing of every net (about 110
 # minutes); 1 routes every net again as the first round does
 ECO_SKEW_FULL_ROUTE ?= 0
@@ -290,51 +290,53 @@ $(TOP_BUILD)/eco_round2.odb: $(TOP_BUILD)/eco_round1.odb $(TOP_STAMPS)/eco_size.
 	$(TOP_ORFS) FLOW_VARIANT=eco_size do-6_report
 	cp $(TOP_ECO_SIZE_RESULTS)/6_final.odb $@
 
-# third round in the variant "eco_vt": a hold miss left by the second round's routing gets a slower flavour
-# of one cell on its data path (margins in ps: hold to reach, setup that the cell must have to spare); no
-# cell moves and no wire changes
-TOP_ECO_VT_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_vt
-TOP_ECO_VT_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_SIZE_RESULTS)/6_final.spef) ECO_VT_HOLD_MARGIN=2 ECO_VT_SETUP_MARGIN=30
-
-$(TOP_STAMPS)/eco_vt.sum: STAMP_FILES = $(TOP_CONFIG)/eco_vt.tcl
-$(TOP_STAMPS)/eco_vt.sum: STAMP_TEXT = $(TOP_ECO_VT_SETTINGS) $(TOP_LATE_DONT_USE)
-
-$(TOP_BUILD)/eco_round3.odb: $(TOP_BUILD)/eco_round2.odb $(TOP_STAMPS)/eco_vt.sum
-	mkdir -p $(TOP_ECO_VT_RESULTS)
-	cp $(TOP_ECO_SIZE_RESULTS)/6_final.odb $(TOP_ECO_VT_RESULTS)/eco_start.odb
-	cp $(TOP_ECO_SIZE_RESULTS)/6_1_fill.sdc $(TOP_ECO_VT_RESULTS)/eco_start.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_VT_SETTINGS) \
-		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt run
-	$(TOP_ORFS) FLOW_VARIANT=eco_vt do-6_report
-	cp $(TOP_ECO_VT_RESULTS)/6_final.odb $@
-
-# fourth round in the variant "eco_skew": the top's registers that the tree reaches too early for the flat
+# third round in the variant "eco_skew": the top's registers that the tree reaches too early for the flat
 # skew target get a buffer of their own on their leaf net (ECO_SKEW_TARGET: the flat skew in ps to reach at
 # SS on the round's own timing; margins in ps that a moved register's hold and setup slack keep; buffers by
 # rising delay); only the new buffers and their nets are placed and routed
 TOP_ECO_SKEW_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_skew
-TOP_ECO_SKEW_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_VT_RESULTS)/6_final.spef) ECO_SKEW_TARGET=90 \
+TOP_ECO_SKEW_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_SIZE_RESULTS)/6_final.spef) ECO_SKEW_TARGET=90 \
 	ECO_SKEW_HOLD_MARGIN=5 ECO_SKEW_SETUP_MARGIN=10 \
 	ECO_SKEW_CELLS='BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L' ECO_FULL_ROUTE=$(ECO_SKEW_FULL_ROUTE)
 
 $(TOP_STAMPS)/eco_skew.sum: STAMP_FILES = $(TOP_CONFIG)/eco_skew.tcl $(TOP_CONFIG)/eco_route_finish.tcl
 $(TOP_STAMPS)/eco_skew.sum: STAMP_TEXT = $(TOP_ECO_SKEW_SETTINGS) $(TOP_LATE_DONT_USE)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_round3.odb $(TOP_STAMPS)/eco_skew.sum
+$(TOP_BUILD)/eco_round3.odb: $(TOP_BUILD)/eco_round2.odb $(TOP_STAMPS)/eco_skew.sum
 	mkdir -p $(TOP_ECO_SKEW_RESULTS)
-	cp $(TOP_ECO_VT_RESULTS)/6_final.odb $(TOP_ECO_SKEW_RESULTS)/eco_start.odb
-	cp $(TOP_ECO_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_SKEW_RESULTS)/eco_start.sdc
+	cp $(TOP_ECO_SIZE_RESULTS)/6_final.odb $(TOP_ECO_SKEW_RESULTS)/eco_start.odb
+	cp $(TOP_ECO_SIZE_RESULTS)/6_1_fill.sdc $(TOP_ECO_SKEW_RESULTS)/eco_start.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_skew DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_SKEW_SETTINGS) \
 		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_skew.tcl) RUN_LOG_NAME_STEM=6_0_eco_skew run
 	$(TOP_ORFS) FLOW_VARIANT=eco_skew do-6_report
-	cp $(TOP_ECO_SKEW_RESULTS)/6_final.spef $(TOP_BUILD)/eco.spef
-	cp $(TOP_ECO_SKEW_RESULTS)/6_final.v $(TOP_BUILD)/eco.v
 	cp $(TOP_ECO_SKEW_RESULTS)/6_final.odb $@
 
-# a trial of the fourth round on the third round's database: it reports the registers, buffers and
+# last round in the variant "eco_vt", after every round that routes: a hold miss of the skew round's
+# extraction gets a slower flavour of one cell on its data path, then a setup miss a faster one (margins in
+# ps: hold to reach, setup that a slowed cell must have to spare, setup to reach, hold that a quickened cell
+# must have to spare); no cell moves and no wire changes
+TOP_ECO_VT_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_vt
+TOP_ECO_VT_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_SKEW_RESULTS)/6_final.spef) ECO_VT_HOLD_MARGIN=2 ECO_VT_SETUP_MARGIN=30 \
+	ECO_VT_SETUP_TARGET=3 ECO_VT_HOLD_SPARE=10
+
+$(TOP_STAMPS)/eco_vt.sum: STAMP_FILES = $(TOP_CONFIG)/eco_vt.tcl
+$(TOP_STAMPS)/eco_vt.sum: STAMP_TEXT = $(TOP_ECO_VT_SETTINGS) $(TOP_LATE_DONT_USE)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_round3.odb $(TOP_STAMPS)/eco_vt.sum
+	mkdir -p $(TOP_ECO_VT_RESULTS)
+	cp $(TOP_ECO_SKEW_RESULTS)/6_final.odb $(TOP_ECO_VT_RESULTS)/eco_start.odb
+	cp $(TOP_ECO_SKEW_RESULTS)/6_1_fill.sdc $(TOP_ECO_VT_RESULTS)/eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_VT_SETTINGS) \
+		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt run
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt do-6_report
+	cp $(TOP_ECO_VT_RESULTS)/6_final.spef $(TOP_BUILD)/eco.spef
+	cp $(TOP_ECO_VT_RESULTS)/6_final.v $(TOP_BUILD)/eco.v
+	cp $(TOP_ECO_VT_RESULTS)/6_final.odb $@
+
+# a trial of the skew round on the second round's database: it reports the registers, buffers and
 # estimated skew and writes nothing (ECO_SKEW_SOURCE: another routed database with its SPEF in ECO_SPEF)
 # ECO_SKEW_TRIAL=2 goes on to legalise and clear the wires, and stops before routing
-ECO_SKEW_SOURCE ?= $(TOP_ECO_VT_RESULTS)
+ECO_SKEW_SOURCE ?= $(TOP_ECO_SIZE_RESULTS)
 ECO_SKEW_TRIAL ?= 1
 .PHONY: top-eco-skew-trial
 top-eco-skew-trial:
@@ -346,8 +348,8 @@ top-eco-skew-trial:
 		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_skew.tcl) RUN_LOG_NAME_STEM=6_0_eco_skew run
 
 $(TOP_BUILD)/eco.gds: $(TOP_BUILD)/eco.odb $(TOP_TILE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=eco_skew TILE_GDS=$(if $(TOP_TILE_GDS),$(abspath $(TOP_TILE_GDS))) do-gds
-	cp $(TOP_ECO_SKEW_RESULTS)/6_final.gds $@
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt TILE_GDS=$(if $(TOP_TILE_GDS),$(abspath $(TOP_TILE_GDS))) do-gds
+	cp $(TOP_ECO_VT_RESULTS)/6_final.gds $@
 
 $(TOP_BUILD)/eco/summary.txt: $(TOP_BUILD)/eco.odb $(TOP_STAMPS)/report_stage.sum
 	$(call top_stage_report,$(abspath $(TOP_BUILD)/eco.spef))

@@ -1,4 +1,4 @@
-# Fourth ECO round on the routed top, run by ORFS in the variant "eco_skew" from the third round's final
+# Third ECO round on the routed top, run by ORFS in the variant "eco_skew" from the second round's final
 # database: the top's registers that the tree reaches too early for the flat skew target get a buffer of
 # their own on their leaf net, so that the clock reaches them later; only the new buffers and their nets are
 # placed and routed. Writes 6_1_fill.odb and .sdc, from which the stock final report and GDS follow.
