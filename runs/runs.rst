@@ -593,3 +593,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0
      - 
      - closure.rst
+   * - make top-eco in the clean clone at e6d12ec: skew round (7 buffers, 641 nets routed again, route_keeping_ndr), flavour round last (4 slower, 1 faster)
+     - bcu
+     - 39cf16f
+     - stage report: setup +8.1 ps SS, hold +2.1 ps FF and +8.2 ps SS; flat skew stage figure 80.7 ps SS, 76.3 ps FF; 7.2% SLVT; router 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - closure.rst
