@@ -244,7 +244,22 @@ VDD matches the trial (1.825% against 1.831%). VSS is worse than the trial's 1.5
 a stack of clock delay buffers in front of a tile's clock pin on the east side of the column, the third kind
 of hot spot above, which this rebuild's tree placed differently. Timing of that database before the ECO:
 setup -8.9 ps and hold -24.3 ps at SS (runs/closure.rst), for the ECO. Maps: ir/top_vdd_rebuilt.png,
-ir/top_vss_rebuilt.png. The figures of its final database after the ECO are still to come.
+ir/top_vss_rebuilt.png.
+
+**Final figures, the rebuild's final database after its ECO.** ``make ir-virus-top`` in the clean clone at
+e6d12ec, on build/top/eco.odb (the database that the top's release run passed, runs/release.rst) with the
+virus activity of its own final netlist, macros' current drawn at the vias onto their pins, the tile's drop
+(make ir-virus-tile, same build) added:
+
+::
+
+    activity on 100.00% of the nets over 2304 cycles; 0 supply pins had no net in the database and were joined for the analysis
+    rail   level_mV  level_%  share_%  tile_mV  total_mV  total_% result  worst at
+    VDD       10.07    1.438    2.375     2.70     12.76    1.824   pass  u_scaled_buffer.bank\[1\].u_sram.u_macro.ir_tap_VDD_0 (90.22, 350.78)
+    VSS        9.04    1.291    2.375     2.69     11.72    1.675   pass  clkdelay_41 (302.83, 313.20)
+
+1.824% VDD and 1.675% VSS against 3% (21 mV); the ECO's rounds moved VSS from 1.849% (routed, before the
+ECO) to 1.675%, and left VDD at the same SRAM column. Maps: ir/top_vdd_final.png, ir/top_vss_final.png.
 
 
 **The spread model's guard, seen to fail.** scripts/ir_virus.tcl stops when a macro has fewer than 10 vias
