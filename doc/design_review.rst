@@ -141,7 +141,7 @@ A second reading of the specification found five more cases.
      - test=bad_packets
 
 The whole sign-off run of the first routed top and the project's own checks on it left nine classes of
-fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in runs/closure.rst.
+fault, the ECO of the second rebuild a tenth, and the flat timing of the clean-checkout rebuild an eleventh. Each is traced to its cause in runs/closure.rst.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +161,10 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
      - Flat clock skew was 124.7 ps against 100 ps.
      - The tile's slow view is timed with its wires, and the top's tree is balanced to the tiles' latency
        measured on their netlist and SPEF and to the latest sink.
-     - make flat-timing and make checks on the second rebuild; on the rebuild of the current flow the
-       stage figure read 112.2 ps at SS (table 7's collar flops early), for which the ECO's fourth round
-       moves the early registers onto buffers of their own (runs/closure.rst, Flat skew of the rebuild);
-       make flat-timing has not yet judged that rebuild
+     - make flat-timing and make checks on the second rebuild; on the clean-checkout rebuild of the current
+       flow the stage figure read 112.2 ps at SS before its ECO (table 7's collar flops early), and the ECO's
+       skew round moves the early registers onto buffers of their own: make checks on its final top reads
+       80.6 ps flat at SS and 76.5 ps at FF (flow e6d12ec, runs/closure.rst)
    * - C3
      - Hold was missed by 15.1 ps at FF on SRAM write data and scan inputs.
      - Hold is repaired 20 ps past zero after the tree and after global routing at both corners.
@@ -188,10 +188,11 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
        analysis now draws each macro's current at the vias onto its pins, which shows the real hot spots
        (the narrow SRAM column, VDD 2.676%; clock buffers beside it). M8, which carries no signal, is twice
        as dense in the main flow's grid: the trial on the same database reads 1.831% VDD and 1.529% VSS with
-       setup unchanged and hold within 0.5 ps. The rebuild with that grid, routed before its ECO, reads 1.825%
-       VDD and 1.849% VSS (a stack of clock delay buffers).
+       setup unchanged and hold within 0.5 ps. The clean-checkout rebuild with that grid reads 1.824% VDD and
+       1.675% VSS on its final top after the ECO (flow e6d12ec).
      - make ir-virus-top on build/top/eco.odb (both models), make ir-grid-trial and ir-trial-timing,
-       runs/ir_virus.rst (Macro current model and a denser M8 grid)
+       runs/ir_virus.rst (Macro current model and a denser M8 grid; final figures); the release run's ir
+       check
    * - C8
      - The ECO stage stopped on a pin without an access point.
      - New cells keep a free site on each side, a cell whose pin has no access point is moved, and a second
@@ -199,8 +200,11 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
      - make top-eco on the second rebuild (all three rounds to GDS, no pin without access), runs/closure.rst;
        on the rebuild of the current flow the first round crashed in its timing repair (mended, 151d0bb)
        and then twice left about 310 routing violations in its routing of the cleared nets (cause not
-       found); the first and fourth rounds now route every net again from fresh guides (43bf34b), whose
-       first run stopped at one M2 spacing violation (a write-data wire at reorder SRAM 0's pin edge): open
+       found: the clock roots' non-default spacing measured against the rails by the router in a session
+       that loads a routed database, mended by route_keeping_ndr, 42509a6); the first round routes every net
+       again and a finishing stage clears its last marker (d9dc18c); the skew round routes its nets only,
+       and a last flavour round mends setup and hold with no wire changed (e5a7b63, e6d12ec). make top-eco
+       completed from a clean checkout at e6d12ec, and the release run passed on it (runs/release.rst)
    * - C9
      - Three mutants survived, and the group interval below N = 2 * COLS was not specified.
      - Each survivor is shown unobservable under the specification's stimulus, and the interval is stated
@@ -213,7 +217,14 @@ fault, and the ECO of the second rebuild a tenth. Each is traced to its cause in
        every delay cell that the first took as a repeater by a buffer, and a third mends the one hold miss
        that this routing left by a slower Vt. Slew passes (worst 276.2 ps at SS) and flat timing passes.
        The main flow's SDC carries the limit since commit 77857f9, so that the flow's own slew repair meets
-       it; its rebuild from a clean checkout gave 84 slew repairs after global routing (119 before) and is not
-       yet through the ECO.
+       it; its rebuild from a clean checkout gave 84 slew repairs after global routing (119 before), and its
+       ECO met no pin over the limit; the release run's electrical check passes on it.
      - whole sign-off run with --record after the third ECO round (flow 0eac362), make flat-timing,
        runs/closure.rst
+   * - C11
+     - Flat timing of the clean-checkout rebuild's final top reads hold -9.0 ps at FF (TNS -96.0 ps) on
+       paths from the top's table registers and scan inputs into the tiles, where sign-off's run with the
+       tile's FF view reads +2.1 ps.
+     - Not mended: open in signoff/pending (flat_hold). The ECO's flavour round judges hold on the tile's
+       view, not on the flat analysis.
+     - make checks in the clean clone at e6d12ec (runs/closure.rst)

@@ -104,6 +104,45 @@ their byte copies build/top/synth.v and build/top/synth.odb.
 The database was built by ``make top-eco`` from the routed second rebuild in this work tree, from committed
 flow files, and not by ``make signoff`` from a clean checkout, which has not been run for either level.
 
+From a clean checkout
+---------------------
+
+The top of the current flow, built in the fresh clone of the tile's clean-checkout release above (empty
+build folder at 70f98f9, flow files pulled since; stages kept or redone by their content stamps) by
+``make top-eco`` at e6d12ec (RTL 39cf16f): synthesis, floorplan, placement, tree, routing (0 violations), the
+four ECO rounds and their finishing (runs/closure.rst, Rebuild of the current flow). The top's part of
+``make signoff`` was then run with the release bars, ``make signoff-top SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--release`` at 311a294 (records only changed since e6d12ec), that is ``signoff run
+signoff/bcu.toml -j 14 --release -D tile_views=build/tile/views``, 70 minutes:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 675 s
+    PASS  electrical   19 of 19 items passed, 363 s
+    PASS  slack        63 of 63 items passed, 380 s
+    PASS  mutants      2 of 2 items passed, 920 s
+    PASS  lvs          7 of 7 items passed, 1603 s
+    PASS  ir           2 of 2 items passed, 2020 s
+    PASS  routing      6 of 6 items passed, 3227 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  drc          3 of 3 items passed, 4114 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=39700 die_area_um2=2.1111e+05 core_area_um2=2.0701e+05 cell_area_um2=7531.1
+      wire_length_um=4.8985e+05 power_mw=267.77 period_ns=0.83333 setup_slack_ns=0.00811
+      hold_slack_ns=0.002084 timed_endpoints=59813 exceptions=10 excepted_endpoints=1058 max_delays_ns=15.833
+    SIGNOFF PASS bcu: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every other check (lock, size, structure, bench, equiv, design, coverage, crossings, placement, parasitics,
+corners, frozen, grid, power, rtl, exceptions, constrained, clocks, sdc, macros) passed in the same run. The
+record check compares with runs/signoff.csv, written by the --record run of flow 0eac362's top: every main
+figure of the rebuild lies within its 2% (a slack within 2% of the period: setup +8.1 against +2.8 ps,
+hold +2.1 against +3.6 ps; wire length 489,847 against 489,872 um, cell area 7,531.1 against 7,570.9 um2,
+power 267.77 against 267.61 mW), so the file was not written again.
+levels read the tile's run of the same build. This is the top's release from a database that ``make
+signoff`` built from a clean checkout; with the tile's above it makes release 1.0.
+
 Hand-off views of the top
 -------------------------
 

@@ -604,3 +604,36 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0
      - 
      - closure.rst
+   * - signoff run signoff/bcu.toml -j 14 --release (make signoff-top) on the clean-checkout top of e6d12ec
+     - bcu
+     - 39cf16f
+     - release run: SIGNOFF PASS bcu, 31 checks, record 21 of 21; wire 489,847 um, 267.77 mW
+     - 8.1
+     - 0
+     - 2.1
+     - 
+     - 0
+     - 7531.1
+     - release.rst
+   * - make checks (flat timing, level targets) on the same top
+     - bcu
+     - 39cf16f
+     - flat timing fails on hold at FF (into tiles 2 and 0, TNS -96.0 ps); flat skew 80.6 ps SS, 76.5 ps FF; level targets pass
+     - 3.1
+     - 0
+     - -9.0
+     - 
+     - 
+     - 
+     - closure.rst
+   * - make ir-virus-top on the same top
+     - bcu
+     - 39cf16f
+     - IR at 1.25 x virus power: 1.824% VDD, 1.675% VSS with the tile's drop, against 3%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ir_virus.rst
