@@ -181,6 +181,12 @@ The chip's own grid and package are outside this budget. The measured drops are:
      - 1.831%
      - 1.529%
      - runs/ir_virus.rst
+   * - top of release 1.0, final database after its ECO (clean-checkout build, flow e6d12ec), with the
+       tile's drop added, each macro's current at the vias onto its pins
+     - 1.25 times virus power
+     - 1.824%
+     - 1.675%
+     - runs/ir_virus.rst
    * - top, placed, estimated power map (estimate)
      - tiles at 15 mW, SRAMs at their estimates, top cells at activity 0.5
      - 1.585%
@@ -201,7 +207,8 @@ The drop at virus power is measured on the routed tile and on the routed top of 
 the third ECO round, each level's netlist simulated through its own virus run, and the two drops are added.
 With each macro's current drawn where its pins meet the top's grid, the worst point is the column of 8.4 um
 wide SRAMs of the scaled-residue buffer (2.676% on VDD against 3%); the current flow's grid, with twice as
-many M8 straps, reads 1.831% on the same layout. The current flow's own routed top has not been measured yet.
+many M8 straps, reads 1.831% on the same layout, and the top of release 1.0, built with that grid, reads
+1.824% VDD (the same SRAM column) and 1.675% VSS (a clock delay stack) with the tile's drop.
 The top's figures rest on the specification's SRAM power estimates and count each tile at the power of its
 own run, so they are estimates in that respect.
 
@@ -478,20 +485,21 @@ Estimates and open figures
      - the tile as its Liberty model, without its internal paths
      - estimate, flat timing differs (below)
    * - top IR at 1.25 times virus power
-     - the routed top after the third ECO round, with the tile's drop added: 2.676% VDD, 1.884% VSS with
-       each macro's current at the vias onto its pins (2.347%, 2.586% at one node a pin); 1.831% and 1.529%
-       with the current flow's grid on the same layout
+     - the top of release 1.0 with the tile's drop added: 1.824% VDD, 1.675% VSS, each macro's current at
+       the vias onto its pins
      - met (runs/ir_virus.rst)
    * - top setup and hold
-     - sign-off after the third ECO round: setup +2.8 ps at SS, hold +3.6 ps at SS and +4.4 ps at FF
-     - met (runs/closure.rst)
+     - release run of release 1.0: setup +8.1 ps at SS, hold +8.2 ps at SS and +2.1 ps at FF, with the
+       tile's timing views
+     - met (runs/release.rst)
    * - top flat timing with each tile's SPEF
-     - after the third ECO round: flat skew 93.6 ps at SS and 67.6 ps at FF (target 100 ps), setup +2.8 ps
-       at SS, hold +5.6 ps at SS and +4.3 ps at FF
-     - met (runs/closure.rst)
+     - release 1.0: flat skew 80.6 ps at SS and 76.5 ps at FF (target 100 ps), setup +3.1 ps at SS, hold
+       +8.2 ps at SS and -9.0 ps at FF on two paths from the top into tiles 2 and 0 (TNS -96.0 ps)
+     - hold at FF not met: open (signoff/pending flat_hold, runs/closure.rst). An integrator timing the
+       block flat at FF sees those misses; the tile's FF view does not show them
    * - top slew
-     - sign-off after the third ECO round: worst 276.2 ps at SS against 320 ps
-     - met (runs/closure.rst)
+     - release run of release 1.0: worst 303.8 ps at FF and 302.1 ps at SS against 320 ps
+     - met (runs/release.rst)
    * - tile timing, IR, DRC and LVS
      - sign-off on the routed tile, setup +22.7 ps and hold +6.9 ps
      - closed (runs/tile_route.rst, runs/release.rst)

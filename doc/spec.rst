@@ -9,6 +9,11 @@ IEEE 1149.1 TAP. The ports, packets, configuration image, output stream, TAP reg
 in the interface manual (doc/interface.rst), which is not repeated here. COLS, the number of columns in a
 tile, is 3.
 
+This is version 1.0 of the block: RTL 39cf16f, built by the flow of commit e6d12ec. Both levels pass sign-off's
+release run on databases built from a clean checkout (runs/release.rst); one of the project's own checks,
+flat timing across the hierarchy, misses hold at the fast corner by 9.0 ps and stands open in
+signoff/pending (flat_hold).
+
 Function
 ========
 

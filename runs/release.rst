@@ -158,3 +158,25 @@ database that its release run passed, with the virus activity of that netlist:
 
 The three SPEF files differ only in their headers, since the kit has one set of RC rules. None of these files
 is committed.
+
+Hand-off views of release 1.0
+-----------------------------
+
+``make handoff-tile`` and ``make handoff-top`` in the clean clone at 311a294 (flow files as e6d12ec) built both
+sets from the databases that the release runs above passed (build/tile/final.odb and build/top/eco.odb), with
+the virus activity of each final netlist (make ir-virus-tile and ir-virus-top of the same build):
+
+::
+
+     49819440 bcu_tile.odb       38176228 bcu_tile.gds      32032 bcu_tile.lef       8135302 bcu_tile.v
+       130565 bcu_tile_slow.lib    130459 bcu_tile_typ.lib    130421 bcu_tile_fast.lib
+     36943342 bcu_tile_slow.spef 36943342 bcu_tile_typ.spef 36943342 bcu_tile_fast.spef
+        89292 bcu_tile_func.sdc     87922 bcu_tile_shift.sdc  2344291 bcu_tile_virus.saif
+    211051167 bcu.odb           149042996 bcu.gds           77519 bcu.lef           23851007 bcu.v
+       235343 bcu_slow.lib         234967 bcu_typ.lib         234815 bcu_fast.lib
+     81572530 bcu_slow.spef      81572530 bcu_typ.spef      81572530 bcu_fast.spef
+       144640 bcu_func.sdc         144640 bcu_mbist.sdc       147910 bcu_shift.sdc   2994535 bcu_virus.saif
+
+As before, the SPEF files of each level differ only in their headers (one set of RC rules in the kit). None of
+these files is committed.
+
