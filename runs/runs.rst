@@ -637,3 +637,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - ir_virus.rst
+   * - make scan-sim-top on sign-off's netlist of the same top
+     - bcu
+     - 39cf16f
+     - scan shift PASS: 16 chains of 1,754 to 1,756 flops, 28,078 scan flops (Icarus, 1,477 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
