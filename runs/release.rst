@@ -139,7 +139,9 @@ corners, frozen, grid, power, rtl, exceptions, constrained, clocks, sdc, macros)
 record check compares with runs/signoff.csv, written by the --record run of flow 0eac362's top: every main
 figure of the rebuild lies within its 2% (a slack within 2% of the period: setup +8.1 against +2.8 ps,
 hold +2.1 against +3.6 ps; wire length 489,847 against 489,872 um, cell area 7,531.1 against 7,570.9 um2,
-power 267.77 against 267.61 mW), so the file was not written again.
+power 267.77 against 267.61 mW). Afterwards a whole run with ``--record`` on the same database (``-j 12
+--out build/signoff/bcu_record``, at 7682bcd) gave SIGNOFF PASS bcu, 30 checks (record not applicable), and
+its figures now stand in runs/signoff.csv, the record of release 1.0.
 levels read the tile's run of the same build. This is the top's release from a database that ``make
 signoff`` built from a clean checkout; with the tile's above it makes release 1.0.
 

@@ -5,19 +5,19 @@ bcu,bench_virus_from_ns,2218.75
 bcu,bench_virus_input_beats,576
 bcu,bench_virus_output_beats,2304
 bcu,bench_virus_to_ns,4138.75
-bcu,cell_area_um2,7570.85
+bcu,cell_area_um2,7531.11
 bcu,core_area_um2,207007
 bcu,die_area_um2,211109
 bcu,excepted_endpoints,1058
 bcu,exceptions,10
-bcu,hold_slack_ns,0.003603
+bcu,hold_slack_ns,0.002084
 bcu,max_delays_ns,15.8333
 bcu,period_ns,0.833334
-bcu,power_mw,267.61
-bcu,setup_slack_ns,0.002769
+bcu,power_mw,267.767
+bcu,setup_slack_ns,0.00811
 bcu,synth_cells,39700
 bcu,timed_endpoints,59813
-bcu,wire_length_um,489872
+bcu,wire_length_um,489847
 bcu_tile,bench_columns,3
 bcu_tile,bench_first_output_cycles,24
 bcu_tile,bench_virus_cycles,1140
