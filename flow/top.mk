@@ -311,21 +311,66 @@ $(TOP_BUILD)/eco_round3.odb: $(TOP_BUILD)/eco_round2.odb $(TOP_STAMPS)/eco_skew.
 	$(TOP_ORFS) FLOW_VARIANT=eco_skew do-6_report
 	cp $(TOP_ECO_SKEW_RESULTS)/6_final.odb $@
 
-# last round in the variant "eco_vt", after every round that routes: a hold miss of the skew round's
-# extraction gets a slower flavour of one cell on its data path, then a setup miss a faster one (margins in
-# ps: hold to reach, setup that a slowed cell must have to spare, setup to reach, hold that a quickened cell
-# must have to spare); no cell moves and no wire changes
+# fourth round in the variant "eco_flat": paths into the tiles judged as the flat analysis times them. The
+# flat analysis of the skew round's netlist and SPEF with the tile's (scripts/flat_timing.py --pin-slacks)
+# gives the worst slack through every tile input pin; where the tile's view reads more, the round raises
+# that pin's check value to the flat slack (flat_checks.tcl, which the last round reads too), and gives a
+# tile input pin under ECO_FLAT_HOLD_MARGIN a delay cell (ECO_FLAT_CELLS by rising delay) if its setup keeps
+# ECO_FLAT_SETUP_MARGIN (ps); only the new cells and their nets are placed and routed. The flow's one
+# extraction serves both corners of the flat analysis, as it serves the rounds.
+TOP_ECO_FLAT_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_flat
+TOP_ECO_FLAT_INPUTS = $(TOP_BUILD)/eco_flat
+TOP_ECO_FLAT_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_SKEW_RESULTS)/6_final.spef) \
+	ECO_FLAT_PINS=$(abspath $(TOP_ECO_FLAT_INPUTS)/flat/pin_slacks.txt) ECO_FLAT_HOLD_MARGIN=5 ECO_FLAT_SETUP_MARGIN=10 \
+	ECO_FLAT_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R'
+
+# the flat analysis of the skew round's result, with the pin slacks; its exit 1 is the flat analysis's
+# misses, which the round is for, and 2 an analysis that could not run
+$(TOP_STAMPS)/eco_flat_pins.sum: STAMP_FILES = scripts/flat_timing.py scripts/flat_timing.tcl \
+	$(wildcard constraints/*.sdc constraints/*.tcl)
+
+$(TOP_ECO_FLAT_INPUTS)/flat/pin_slacks.txt: $(TOP_BUILD)/eco_round3.odb $(TOP_STAMPS)/eco_flat_pins.sum \
+		$(TOP_TILE_VIEWS)/bcu_tile.lef
+	rm -rf $(TOP_ECO_FLAT_INPUTS)
+	mkdir -p $(addprefix $(TOP_ECO_FLAT_INPUTS)/,top/layout top/parasitics tile/layout tile/parasitics)
+	ln -s $(abspath $(TOP_ECO_SKEW_RESULTS)/6_final.v) $(TOP_ECO_FLAT_INPUTS)/top/layout/final.v
+	ln -s $(abspath $(TOP_TILE_VIEWS)/bcu_tile.v) $(TOP_ECO_FLAT_INPUTS)/tile/layout/final.v
+	for corner in SS FF; do \
+	  ln -s $(abspath $(TOP_ECO_SKEW_RESULTS)/6_final.spef) $(TOP_ECO_FLAT_INPUTS)/top/parasitics/$$corner.spef && \
+	  ln -s $(abspath $(TOP_TILE_VIEWS)/bcu_tile.spef) $(TOP_ECO_FLAT_INPUTS)/tile/parasitics/$$corner.spef || exit 1; \
+	done
+	$(or $(PYTHON),python3) scripts/flat_timing.py --tile $(TOP_ECO_FLAT_INPUTS)/tile --top $(TOP_ECO_FLAT_INPUTS)/top \
+		--out $(TOP_ECO_FLAT_INPUTS)/flat --corners SS FF --pin-slacks --jobs 6 --threads 2; test $$? -le 1
+	test -s $@
+
+$(TOP_STAMPS)/eco_flat.sum: STAMP_FILES = $(TOP_CONFIG)/eco_flat.tcl $(TOP_CONFIG)/eco_route_finish.tcl
+$(TOP_STAMPS)/eco_flat.sum: STAMP_TEXT = $(TOP_ECO_FLAT_SETTINGS) $(TOP_LATE_DONT_USE)
+
+$(TOP_BUILD)/eco_round4.odb: $(TOP_ECO_FLAT_INPUTS)/flat/pin_slacks.txt $(TOP_STAMPS)/eco_flat.sum
+	mkdir -p $(TOP_ECO_FLAT_RESULTS)
+	cp $(TOP_ECO_SKEW_RESULTS)/6_final.odb $(TOP_ECO_FLAT_RESULTS)/eco_start.odb
+	cp $(TOP_ECO_SKEW_RESULTS)/6_1_fill.sdc $(TOP_ECO_FLAT_RESULTS)/eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_flat DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_FLAT_SETTINGS) \
+		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_flat.tcl) RUN_LOG_NAME_STEM=6_0_eco_flat run
+	$(TOP_ORFS) FLOW_VARIANT=eco_flat do-6_report
+	cp $(TOP_ECO_FLAT_RESULTS)/6_final.odb $@
+
+# last round in the variant "eco_vt", after every round that routes, with the flat round's raised check
+# values at the tile pins: a hold miss of the flat round's extraction gets a slower flavour of one cell on
+# its data path, then a setup miss a faster one (margins in ps: hold to reach, setup that a slowed cell must
+# have to spare, setup to reach, hold that a quickened cell must have to spare); no cell moves and no wire
+# changes
 TOP_ECO_VT_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_vt
-TOP_ECO_VT_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_SKEW_RESULTS)/6_final.spef) ECO_VT_HOLD_MARGIN=2 ECO_VT_SETUP_MARGIN=30 \
-	ECO_VT_SETUP_TARGET=3 ECO_VT_HOLD_SPARE=10
+TOP_ECO_VT_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_FLAT_RESULTS)/6_final.spef) ECO_VT_HOLD_MARGIN=2 ECO_VT_SETUP_MARGIN=30 \
+	ECO_VT_SETUP_TARGET=3 ECO_VT_HOLD_SPARE=10 ECO_FLAT_CHECKS=$(abspath $(TOP_ECO_FLAT_RESULTS)/flat_checks.tcl)
 
 $(TOP_STAMPS)/eco_vt.sum: STAMP_FILES = $(TOP_CONFIG)/eco_vt.tcl
 $(TOP_STAMPS)/eco_vt.sum: STAMP_TEXT = $(TOP_ECO_VT_SETTINGS) $(TOP_LATE_DONT_USE)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_round3.odb $(TOP_STAMPS)/eco_vt.sum
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_round4.odb $(TOP_STAMPS)/eco_vt.sum
 	mkdir -p $(TOP_ECO_VT_RESULTS)
-	cp $(TOP_ECO_SKEW_RESULTS)/6_final.odb $(TOP_ECO_VT_RESULTS)/eco_start.odb
-	cp $(TOP_ECO_SKEW_RESULTS)/6_1_fill.sdc $(TOP_ECO_VT_RESULTS)/eco_start.sdc
+	cp $(TOP_ECO_FLAT_RESULTS)/6_final.odb $(TOP_ECO_VT_RESULTS)/eco_start.odb
+	cp $(TOP_ECO_FLAT_RESULTS)/6_1_fill.sdc $(TOP_ECO_VT_RESULTS)/eco_start.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(TOP_LATE_DONT_USE)' $(TOP_ECO_VT_SETTINGS) \
 		RUN_SCRIPT=$(abspath $(TOP_CONFIG)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt run
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt do-6_report

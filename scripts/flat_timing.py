@@ -38,6 +38,8 @@ SRAMS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_256x256")
 HELD_GATE = re.compile(r'(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
 
 PATHS_SHOWN = 50
+# the checks whose slack through each tile input pin every corner gives (--pin-slacks)
+PIN_CHECKS = {"SS": "setup hold", "TT": "setup hold", "FF": "setup hold"}
 SESSION_HOURS = 3
 
 
@@ -196,7 +198,9 @@ def run_session(args, mode, corner, inputs):
                        FLAT_PARASITICS=" ".join("{" + item + "}" for item in parasitics),
                        FLAT_SDC=" ".join(str(path.resolve()) for path in sdc),
                        FLAT_CELLS=STANDARD_CELL,
-                       FLAT_PATHS=str(PATHS_SHOWN))
+                       FLAT_PATHS=str(PATHS_SHOWN),
+                       FLAT_PIN_SLACKS="1" if args.pin_slacks else "0",
+                       FLAT_PIN_CHECKS=PIN_CHECKS[corner])
     command = ["sta", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit", str(SESSION)]
     log = folder / "session.log"
     try:
@@ -240,6 +244,8 @@ def read_session(folder, log, code):
             elif key == "clock_slew":
                 clock, region, slew, pin = words[1:5]
                 result["clock_slew"].append({"clock": clock, "region": region, "slew": float(slew), "pin": pin})
+            elif key == "pin_slacks":
+                result["pin_slacks"] = int(words[1])
             elif key == "budget_reference":
                 result["budget_references"][words[1]] = words[2]
             elif key in ("setup_path", "hold_path"):
@@ -318,7 +324,7 @@ def table(results):
 
 
 def check(args):
-    for stale in ("summary.txt", "summary.json"):
+    for stale in ("summary.txt", "summary.json", "pin_slacks.txt"):
         (args.out / stale).unlink(missing_ok=True)
     tile_folder, top_folder = Path(args.tile), Path(args.top)
     constraints = [args.constraints / f"bcu_{mode}.sdc" for mode in args.modes]
@@ -379,7 +385,37 @@ def check(args):
                           "extra_sdc": str(args.extra_sdc) if args.extra_sdc else None},
                "sessions": [dict(result, mode=mode, corner=corner) for (mode, corner), result in results.items()]}
     (args.out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    if args.pin_slacks:
+        merge_pin_slacks(args, results)
     return 1 if misses else 0
+
+
+def merge_pin_slacks(args, results):
+    """The worst slack over the modes through each tile input pin, by check, data edge and corner, in
+    pin_slacks.txt: 'pin check edge corner slack' in ps, 'none' where no constrained path passes."""
+    merged = {}
+    for (mode, corner), result in results.items():
+        path = Path(result["folder"]) / "pin_slacks.txt"
+        if result["errors"] or not path.is_file():
+            raise CannotRun(f"no pin slacks from the {mode} {corner} session ({path})")
+        lines = path.read_text().splitlines()
+        if len(lines) != result.get("pin_slacks", -1) or not lines:
+            raise CannotRun(f"{path} holds {len(lines)} lines, the session wrote {result.get('pin_slacks')}")
+        for line in lines:
+            words = line.split()
+            if len(words) != 4 or words[1] not in ("setup", "hold") or words[2] not in ("rise", "fall"):
+                raise CannotRun(f"cannot read '{line}' in {path}")
+            try:
+                slack = None if words[3] == "none" else float(words[3])
+            except ValueError:
+                raise CannotRun(f"cannot read '{line}' in {path}")
+            key = (words[0], words[1], words[2], corner)
+            if key not in merged or (slack is not None and (merged[key] is None or slack < merged[key])):
+                merged[key] = slack
+    rows = [f"{pin} {check} {edge} {corner} {'none' if slack is None else f'{slack:.1f}'}"
+            for (pin, check, edge, corner), slack in sorted(merged.items())]
+    (args.out / "pin_slacks.txt").write_text("\n".join(rows) + "\n")
+    print(f"pin slacks of {count(len({key[0] for key in merged}), 'tile input pin')} in {args.out / 'pin_slacks.txt'}")
 
 
 # bad inputs, each of which must fail
@@ -475,6 +511,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
     parser.add_argument("--threads", type=int, default=2, help="threads of each session")
     parser.add_argument("--self-test", action="store_true", help="run the bad inputs instead, each of which must fail")
+    parser.add_argument("--pin-slacks", action="store_true",
+                        help="also write the worst slack through each tile input pin (pin_slacks.txt), for the ECO")
     args = parser.parse_args()
     args.corners_given = args.corners is not None
     args.corners = args.corners or list(CORNERS)

@@ -221,5 +221,49 @@ dict for {key value} $worst_slew {
   figure clock_slew {*}$key [format %.1f [lindex $value 0]] [lindex $value 1]
 }
 
+# worst slack through each input pin of every tile, by data edge, for the checks in FLAT_PIN_CHECKS
+# (FLAT_PIN_SLACKS=1): the ECO's flat round compares them with what the tile's view gives at the same pin.
+# Every path through a tile's input pin passes one of the leaf pins that the pin's net reaches inside the
+# tile, and those pins have no other fan-in, so the pin's slack is the least of theirs (vertex slacks of
+# the timing update; a path search a pin took about half a second a pin and edge at this size)
+if {[info exists ::env(FLAT_PIN_SLACKS)] && $::env(FLAT_PIN_SLACKS) eq "1"} {
+  stage pin_slacks
+  set writer [open $out/pin_slacks.txt w]
+  set written 0
+  foreach tile $tiles {
+    set cell [get_cells [string map {[ \\[ ] \\]} $tile]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set name [get_full_name $pin]
+      # a bus bit's net is found by its plain name, a scalar's either way
+      set net [get_nets -quiet $name]
+      if {[llength $net] != 1} { set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]] }
+      if {[llength $net] != 1} { error "no net $name inside the tile for its input pin" }
+      set loads {}
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} { lappend loads $load }
+      }
+      foreach {side word} {max setup min hold} {
+        if {$word ni $::env(FLAT_PIN_CHECKS)} continue
+        foreach rf {rise fall} {
+          set worst ""
+          foreach load $loads {
+            set slack [get_property $load slack_${side}_$rf]
+            if {![string is double -strict $slack]} {
+              if {$slack in {INF -INF inf -inf}} continue
+              error "cannot read the slack '$slack' of [get_full_name $load]"
+            }
+            if {abs($slack) > 1e6} continue
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+          }
+          puts $writer "$name $word $rf [expr {$worst eq "" ? "none" : [format %.1f $worst]}]"
+          incr written
+        }
+      }
+    }
+  }
+  close $writer
+  figure pin_slacks $written
+}
+
 figure done
 close $figures

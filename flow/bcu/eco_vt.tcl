@@ -1,4 +1,4 @@
-# Last ECO round on the routed top, run by ORFS in the variant "eco_vt" from the skew round's final database:
+# Last ECO round on the routed top, run by ORFS in the variant "eco_vt" from the flat round's final database:
 # the last setup and hold misses of the extraction are mended by giving one cell of the path another
 # threshold voltage. The flavours of a cell share their layout apart from the implant layers, so no cell
 # moves and no wire changes; only the GDS is written again. A hold miss gets a slower flavour (SLVT to LVT,
@@ -20,6 +20,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_propagated_clock [all_clocks]
+# the flat round's check values at the tile input pins (eco_flat.tcl), so that paths into the tiles are
+# judged as the flat analysis times them; the file must be there, even if it raises nothing
+if { ![file exists $::env(ECO_FLAT_CHECKS)] } {
+  error "eco_vt.tcl: no flat check values at $::env(ECO_FLAT_CHECKS)"
+}
+source $::env(ECO_FLAT_CHECKS)
+set handle [open $::env(ECO_FLAT_CHECKS)]
+set flat_checks [llength [regexp -all -inline -line {^set_assigned_check} [read $handle]]]
+close $handle
+utl::info FLW 996 "$flat_checks check values from $::env(ECO_FLAT_CHECKS)"
 # margins in ps: pin properties and path searches speak the library's unit, worst_slack_cmd seconds
 # hold: the margin to reach and the setup slack a slowed cell must have; setup: the margin to reach and
 # the hold slack a quickened cell must have
