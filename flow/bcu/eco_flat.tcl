@@ -28,7 +28,8 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-# margins in ps
+# margins in ps, the unit of path searches and pin properties (worst_slack_cmd and a path end's slack
+# speak seconds)
 set hold_margin $::env(ECO_FLAT_HOLD_MARGIN)
 set setup_margin $::env(ECO_FLAT_SETUP_MARGIN)
 # delay cells by rising delay
@@ -179,15 +180,20 @@ proc pin_slacks { pin } {
   }
   return [list $hold $setup]
 }
+# the endpoints first: a later path search frees the path ends of this one
 set short [dict create]
 set others 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr { $hold_margin * 1e-12 }]] {
-  set pin [$path_end pin]
+set endpoints [lmap path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $hold_margin] { $path_end pin }]
+foreach pin $endpoints {
   if { [tile_pin $pin] } {
-    dict set short [get_full_name $pin] [pin_slacks $pin]
+    dict set short [get_full_name $pin] {}
   } else {
     incr others
   }
+}
+dict for {name slacks} $short {
+  dict set short $name [pin_slacks [find_pin $name]]
 }
 utl::info FLW 962 "[dict size $short] tile input pins under the hold margin of $hold_margin ps; $others other endpoints left to the last round"
 
