@@ -648,3 +648,47 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - closure.rst
+   * - scratch fast views of the routed tile with the constraints' derates, and with a late derate of 2.0
+     - bcu_tile
+     - 39cf16f
+     - views only: west_const[2] hold 83.8 and 85.2 ps either way, as without the derates (write_timing_model ignores set_timing_derate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - flat pin slacks of the skew round's top, path search against the loads' vertex slacks (func FF)
+     - bcu
+     - 39cf16f
+     - 2,624 pin edges, equal but for the eight clock pins; 23 min against 5 min
+     - 
+     - 
+     - -9.0
+     - 
+     - 
+     - 
+     - closure.rst
+   * - make top-eco at e998a28 in the clean clone, flat round and flavour round (rounds 1 to 3 kept)
+     - bcu
+     - 39cf16f
+     - ECO: 691 check values raised, 78 delay cells on 76 tile input pins, routing 100, 2, 2, 0 markers (42 min); flavour round 4 slower, 1 faster
+     - 8.1
+     - 0.0
+     - 2.1
+     - 
+     - 0
+     - 
+     - closure.rst
+   * - flat timing of that result on its own extraction (func FF and SS)
+     - bcu
+     - 39cf16f
+     - flat timing pass: hold into tiles +4.9 ps (tile 2), +5.0 ps (tile 0), from -9.0 and -5.7 ps
+     - 2.9
+     - 0.0
+     - 2.1
+     - 
+     - 
+     - 
+     - closure.rst

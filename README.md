@@ -80,13 +80,16 @@ Verilog, KLayout and Python 3.11.
                         # placement, early sign-off at both levels and the floorplan check
     make tile-final     # bcu_tile to GDS; make tile-views writes its LEF, Liberty, netlist and SPEF
     make top-final      # bcu to GDS with the routed tile's views; make top-image draws it
-    make top-eco        # the ECO stage on the routed top, four rounds: tile input slew, timing, clock pins
+    make top-eco        # the ECO stage on the routed top, five rounds: tile input slew, timing, clock pins
                         # and slew, every net routed again, then a finishing stage for the router's last
                         # markers; the first round's delay-cell repeaters and slow buffers sized in place;
                         # a buffer on the leaf net of the registers that the tree reaches too early for the
                         # flat skew target, only their nets routed again (make top-eco-skew-trial reports it
-                        # and writes nothing); last, the extraction's setup and hold misses mended by another
-                        # threshold voltage of one cell, no wire changed
+                        # and writes nothing); paths into the tiles judged on the flat analysis (each tile
+                        # input pin's check value raised to its flat slack) and a delay cell at each tile
+                        # input pin under 5 ps of hold, only their nets routed again; last, the extraction's
+                        # setup and hold misses mended by another threshold voltage of one cell, no wire
+                        # changed
     make signoff        # both levels from a clean checkout, each sign-off run and the project's own checks:
                         # scan shift simulation, four-state reset check, flat timing, level targets, IR maps
                         # (SIGNOFF_ARGS=--record passes the flag to both sign-off runs)
