@@ -225,6 +225,11 @@ fault, the ECO of the second rebuild a tenth, and the flat timing of the clean-c
      - Flat timing of the clean-checkout rebuild's final top reads hold -9.0 ps at FF (TNS -96.0 ps) on
        paths from the top's table registers and scan inputs into the tiles, where sign-off's run with the
        tile's FF view reads +2.1 ps.
-     - Not mended: open in signoff/pending (flat_hold). The ECO's flavour round judges hold on the tile's
-       view, not on the flat analysis.
-     - make checks in the clean clone at e6d12ec (runs/closure.rst)
+     - Cause: the tile's views hold one check value a pin, characterised at an ideal clock edge (about 11
+       ps at tile 2's 154.5 ps of clock slew) and without the 5% derates, which write_timing_model ignores
+       (about 9 ps). Mended in the ECO: a flat round (flow/bcu/eco_flat.tcl) raises each tile input pin's
+       check value to the flat analysis's slack and puts a delay cell at the 76 pins under 5 ps of hold;
+       the flavour round reads the same values. Flat timing now passes (hold into the tiles +4.9 ps at FF).
+       The views themselves are unchanged (a rebuild of the top from synthesis).
+     - make top-eco at e998a28 and make checks on its release run in the clean clone (runs/closure.rst,
+       Flat hold at FF)

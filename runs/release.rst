@@ -182,3 +182,34 @@ the virus activity of each final netlist (make ir-virus-tile and ir-virus-top of
 As before, the SPEF files of each level differ only in their headers (one set of RC rules in the kit). None of
 these files is committed.
 
+
+After release 1.0: the top with the flat ECO round
+--------------------------------------------------
+
+The same clean clone at e998a28 (flow of 8259829 and e998a28: the ECO's flat round, runs/closure.rst, Flat
+hold at FF) redid only the fourth and fifth ECO rounds by their content stamps (make top-eco, rc 0), and the
+top's part of ``make signoff`` ran again with the release bars, ``make signoff-top SIGNOFF_ARGS=--release``
+(``-j 8``, 85 minutes), on that database:
+
+::
+
+    PASS  slack        63 of 63 items passed, 702 s
+    PASS  gatesim      24 of 24 items passed, 804 s
+    PASS  lvs          7 of 7 items passed, 1471 s
+    PASS  ir           2 of 2 items passed, 1870 s
+    PASS  routing      6 of 6 items passed, 3021 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  drc          3 of 3 items passed, 4935 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=39700 die_area_um2=2.1111e+05 core_area_um2=2.0701e+05 cell_area_um2=7536
+      wire_length_um=4.8988e+05 power_mw=267.78 period_ns=0.83333 setup_slack_ns=0.00811
+      hold_slack_ns=0.002084 timed_endpoints=59813 exceptions=10 excepted_endpoints=1058 max_delays_ns=15.833
+    SIGNOFF PASS bcu: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every other check (lock, size, design, structure, bench, equiv, coverage, placement, crossings, frozen,
+parasitics, electrical, corners, power, rtl, grid, mutants, macros, exceptions, constrained, clocks, sdc,
+levels, goals) passed in the same run. Against release 1.0's record (runs/signoff.csv): cell area 7,536
+against 7,531.1 um2 (the 78 delay cells), wire length 489,880 against 489,847 um, power 267.78 against 267.77
+mW; setup and hold slack unchanged at +8.1 and +2.1 ps (both on paths that the flat round does not touch,
+and sign-off times the tiles by their views). The record was not written again. Version 1.0 stays tagged
+on b2d0007; this database is not marked as a release.

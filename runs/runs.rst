@@ -692,3 +692,36 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - closure.rst
+   * - make signoff-top SIGNOFF_ARGS=--release on that top (clean clone at e998a28)
+     - bcu
+     - 39cf16f
+     - SIGNOFF PASS bcu, 31 checks, record 21 of 21; cell area 7,536 um2, wire 489,880 um, 267.78 mW
+     - 8.1
+     - 0.0
+     - 2.1
+     - 
+     - 0
+     - 7536
+     - release.rst
+   * - make checks on sign-off's outputs of that top
+     - bcu
+     - 39cf16f
+     - flat timing pass in every mode (hold into tiles +4.9 ps at FF); flat skew 80.8 ps SS, 76.6 ps FF; level targets pass
+     - 2.9
+     - 0.0
+     - 2.1
+     - 
+     - 
+     - 
+     - closure.rst
+   * - make ir-virus-top on that top
+     - bcu
+     - 39cf16f
+     - IR at 1.25 x virus power: 1.824% VDD, 1.675% VSS with the tile's drop, against 3% (unchanged)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ir_virus.rst

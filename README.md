@@ -20,18 +20,22 @@ databases that `make signoff` built from a clean checkout (runs/release.rst):
   their nets routed again; and last, one cell's threshold voltage changed on each of the extraction's
   last setup and hold misses, no wire changed (runs/closure.rst, Rebuild of the current flow).
 
-The project's own checks on that build: IR at 1.25 times power-virus power, scan shift, level targets and
-flat clock skew pass; **flat timing fails on hold at FF**: -9.0 ps (TNS -96.0 ps) on paths from the top's
-table registers and a scan input into tiles 2 and 0, where sign-off's top run with the tile's FF timing
-view reads +2.1 ps. That item is open in signoff/pending (flat_hold) and in the review table
-(doc/design_review.rst, C11). Earlier sign-offs of both levels (tile 60abf11, top flow 0eac362 in a work
-tree) are kept in runs/release.rst and runs/closure.rst.
+On the release 1.0 build, flat timing failed on hold at FF (-9.0 ps into tiles 2 and 0), because the
+tile's timing views read hold more leniently than its netlist and SPEF (an ideal clock edge and no derates
+in write_timing_model). **Since 1.0** the ECO has a flat round that judges the paths into the tiles on the
+flat analysis and mends them (flow 8259829, e998a28; runs/closure.rst, Flat hold at FF). On the same
+clean-checkout build with it, the top's release run passes again (SIGNOFF PASS bcu, 31 checks, record 21
+of 21; runs/release.rst) and every project check passes: flat timing (hold +2.1 ps at FF, +4.9 ps into
+the tiles; setup +2.9 ps at SS), flat skew, level targets, IR at 1.25 times power-virus power and scan
+shift. signoff/pending holds no open row. That database is not tagged; v1.0 stays on b2d0007. Earlier
+sign-offs of both levels (tile 60abf11, top flow 0eac362 in a work tree) are kept in runs/release.rst and
+runs/closure.rst.
 
 ## Targets and results
 
 Slow corner SS, 0.63 V, 100 C with 5% OCV and 25 ps setup uncertainty, hold at FF. Tile figures are sign-off's
 own, on the routed tile; top figures are sign-off's or the project's checks', on the top that `make signoff`
-built from a clean checkout (flow e6d12ec), unless named.
+built from a clean checkout (flow e998a28, with the ECO's flat round), unless named.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
@@ -40,18 +44,18 @@ built from a clean checkout (flow e6d12ec), unless named.
 | tile first output, N = 12 | at most 27 + COLS = 30 cycles | 24 cycles | tile bench workload (cb8ace9) |
 | setup at 1.2 GHz, tile | closed in every mode | +22.7 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
 | hold, tile | closed at SS and FF | +6.9 ps, routed | signoff run, runs/tile_route.rst (60abf11) |
-| setup at 1.2 GHz, top | closed in every mode | +8.1 ps at SS (u_scaler.x0[24] into z1_sum[34]), +134.4 at TT, +196.5 at FF; shift +641.4 | release run on the clean-checkout top (RTL 39cf16f, flow e6d12ec), runs/release.rst |
-| hold, top | closed at SS and FF | +8.2 ps at SS, +8.8 at TT, +2.1 at FF with the tile's timing views; flat with each tile's netlist and SPEF -9.0 ps at FF (open, see below) | release run (39cf16f, e6d12ec); make checks, runs/closure.rst |
-| slew and load, top | 320 ps slew and the library's load limits on every pin | pass: worst 303.8 ps at FF, 302.1 ps at SS; 17.28 fF (limit 23.04 fF) | release run (39cf16f, e6d12ec) |
-| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; top with the tile's drop 1.824% VDD (the scaled-residue SRAM column), 1.675% VSS (a clock delay stack); macros' current drawn at the vias onto their pins | make ir-virus-tile and ir-virus-top on the clean-checkout build (e6d12ec), runs/ir_virus.rst |
-| clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (21.1 ps flat); top's own registers 71.3 ps; flat with each tile's SPEF 80.6 ps at SS, 76.5 ps at FF | runs/tile_route.rst; make checks on the clean-checkout top (e6d12ec), runs/closure.rst |
-| flat timing, top with each tile's netlist and SPEF | closed | **fails on hold**: setup +3.1 ps at SS; hold +8.2 ps at SS, -9.0 ps at FF (TNS -96.0 ps, table register into tile 2, scan input into tile 0); open in signoff/pending (flat_hold) | make checks on the clean-checkout top (e6d12ec), runs/closure.rst |
-| SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.2% after the ECO | make checks, level targets (e6d12ec) |
-| cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,700 at synthesis (51,900 after the ECO) | runs/first_synthesis.rst; release run and build/top/eco/summary.txt (e6d12ec) |
-| memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and of the clean-checkout top (gatesim 24 of 24); LVS passes at both levels | release runs (60abf11 tile, e6d12ec top) |
+| setup at 1.2 GHz, top | closed in every mode | +8.1 ps at SS (u_scaler.x0[24] into z1_sum[34]); shift +641.4 | release run on the clean-checkout top (RTL 39cf16f, flow e998a28), runs/release.rst |
+| hold, top | closed at SS and FF | +8.2 ps at SS, +2.1 at FF with the tile's timing views; flat with each tile's netlist and SPEF +8.2 at SS, +2.1 at FF (+4.9 into the tiles, -9.0 before the flat round) | release run (39cf16f, e998a28); make checks, runs/closure.rst |
+| slew and load, top | 320 ps slew and the library's load limits on every pin | pass: worst 303.8 ps at FF, 302.1 ps at SS; 17.28 fF (limit 23.04 fF) | release run (39cf16f, e998a28) |
+| static IR drop | 3% of 0.7 V at 1.25 x power-virus power, both levels together | tile 0.39%; top with the tile's drop 1.824% VDD (the scaled-residue SRAM column), 1.675% VSS (a clock delay stack); macros' current drawn at the vias onto their pins | make ir-virus-tile and ir-virus-top on the clean-checkout build (e998a28), runs/ir_virus.rst |
+| clock skew | 80 ps in a tile, 100 ps flat | tile 21 ps (21.1 ps flat); top's own registers 71.3 ps; flat with each tile's SPEF 80.8 ps at SS, 76.6 ps at FF | runs/tile_route.rst; make checks on the clean-checkout top (e998a28), runs/closure.rst |
+| flat timing, top with each tile's netlist and SPEF | closed | pass in every mode: setup +2.9 ps at SS (tile 0's east_valid into the output buffer); hold +8.2 ps at SS, +2.1 ps at FF (+4.9 ps into tile 2) | make checks on the clean-checkout top (e998a28), runs/closure.rst |
+| SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.2% after the ECO | make checks, level targets (e998a28) |
+| cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,700 at synthesis (51,978 after the ECO) | runs/first_synthesis.rst; release run and build/top/eco/summary.txt (e998a28) |
+| memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and of the clean-checkout top (gatesim 24 of 24); LVS passes at both levels | release runs (60abf11 tile, e998a28 top) |
 | scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops), four-state Icarus, 1,477 s of shift, on the release netlist | make scan-sim-tile; make scan-sim-top on sign-off's netlist of the clean-checkout top (e6d12ec) |
 | reset | no control output unknown after reset (Icarus) | pass at both levels | make xcheck (0228433) |
-| level targets | SLVT, skew per level and flat | pass: SLVT 7.2% and 0.4%, skew 71.3, 21.0 and 80.6 ps flat | make checks on the clean-checkout top (e6d12ec), runs/closure.rst |
+| level targets | SLVT, skew per level and flat | pass: SLVT 7.2% and 0.4%, skew 71.3, 21.0 and 80.8 ps flat | make checks on the clean-checkout top (e998a28), runs/closure.rst |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | tile 100/100%, 100/95%; top 99.7/97.9%, 96.7/95% | signoff --only coverage,mutants (0228433) |
 
 ## Layout of the repository
