@@ -261,6 +261,11 @@ virus activity of its own final netlist, macros' current drawn at the vias onto 
 1.824% VDD and 1.675% VSS against 3% (21 mV); the ECO's rounds moved VSS from 1.849% (routed, before the
 ECO) to 1.675%, and left VDD at the same SRAM column. Maps: ir/top_vdd_final.png, ir/top_vss_final.png.
 
+With the ECO's flat round (flow e998a28; 78 delay cells at tile input pins), ``make ir-virus-top`` in the same
+clone on the new build/top/eco.odb, with the virus activity of its own final netlist, read the same figures
+to the hundredth: VDD 12.76 mV (1.824%) at the same SRAM tap, VSS 11.72 mV (1.675%) at clkdelay_41; pass.
+The maps above stand for it.
+
 
 **The spread model's guard, seen to fail.** scripts/ir_virus.tcl stops when a macro has fewer than 10 vias
 onto one of its supply pins, so that a macro whose pins the grid does not reach cannot pass with its current
