@@ -213,3 +213,16 @@ against 7,531.1 um2 (the 78 delay cells), wire length 489,880 against 489,847 um
 mW; setup and hold slack unchanged at +8.1 and +2.1 ps (both on paths that the flat round does not touch,
 and sign-off times the tiles by their views). The record was not written again. Version 1.0 stays tagged
 on b2d0007; this database is not marked as a release.
+
+``make handoff-top`` in the same clone then built the top's set from that database (build/top/eco.odb),
+with the virus activity of its final netlist (make ir-virus-top of the same build); the tile's set of
+release 1.0 stands:
+
+::
+
+    211185287 bcu.odb           149097598 bcu.gds           77519 bcu.lef           23863005 bcu.v
+       235343 bcu_slow.lib         234967 bcu_typ.lib         234815 bcu_fast.lib
+     81626579 bcu_slow.spef      81626579 bcu_typ.spef      81626579 bcu_fast.spef
+       144640 bcu_func.sdc         144640 bcu_mbist.sdc       123556 bcu_shift.sdc   2999723 bcu_virus.saif
+
+None of these files is committed.

@@ -725,3 +725,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - ir_virus.rst
+   * - make scan-sim-top on sign-off's netlist of that top
+     - bcu
+     - 39cf16f
+     - scan shift PASS: 16 chains of 1,754 to 1,756 flops, 28,078 scan flops (Icarus, 1,213 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst

@@ -53,7 +53,7 @@ built from a clean checkout (flow e998a28, with the ECO's flat round), unless na
 | SLVT share | at most 25% of cells | tile 0.4% (routed), top 7.2% after the ECO | make checks, level targets (e998a28) |
 | cells | tile 26,000, top 16,000 (planned) | tile 29,287; top 39,700 at synthesis (51,978 after the ECO) | runs/first_synthesis.rst; release run and build/top/eco/summary.txt (e998a28) |
 | memory BIST and TAP | working on the final netlist | every bench run passes in gate simulation on the final netlists of the routed tile and of the clean-checkout top (gatesim 24 of 24); LVS passes at both levels | release runs (60abf11 tile, e998a28 top) |
-| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops), four-state Icarus, 1,477 s of shift, on the release netlist | make scan-sim-tile; make scan-sim-top on sign-off's netlist of the clean-checkout top (e6d12ec) |
+| scan | every chain shifts | tile: four chains of 621 to 622 flops; top: 16 chains of 1,754 to 1,756 flops through the tiles (28,078 scan flops), four-state Icarus, 1,213 s of shift, on the release netlist | make scan-sim-tile; make scan-sim-top on sign-off's netlist of the clean-checkout top (e998a28) |
 | reset | no control output unknown after reset (Icarus) | pass at both levels | make xcheck (0228433) |
 | level targets | SLVT, skew per level and flat | pass: SLVT 7.2% and 0.4%, skew 71.3, 21.0 and 80.8 ps flat | make checks on the clean-checkout top (e998a28), runs/closure.rst |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | tile 100/100%, 100/95%; top 99.7/97.9%, 96.7/95% | signoff --only coverage,mutants (0228433) |
