@@ -8,6 +8,9 @@ create_clock -name tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 25 [get_clocks tck]
 set_clock_uncertainty -hold 8 [get_clocks tck]
 
+# clock trees
+set_max_transition -clock_path 75 [get_clocks {clk tck}]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -27,6 +30,9 @@ set_case_analysis $test_controls [get_ports test_mode]
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# chip integration drives clk from a BUFx12 beside the pin, as the top drives the tiles
+set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports clk]
 
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -505,11 +505,53 @@ The macros and the stack take about 196 um, and the logic, the channel, halos an
 these rules, and a check in CI holds the placed design to them.
 
 The clock enters at mid-height on the west edge. Its tree runs a spine in the channel between the tables and
-the stack, tapped at each tile's clk pin, and balances the top's registers to the tiles' pins plus the tiles'
-insertion delay. The flat skew limit of 100 ps, less the 80 ps allowed inside a tile, leaves 20 ps for the
-spread of arrival between the tiles' pins and the top's registers that exchange data with them. The SRAM clock
-pins are moved onto the register tree after CTS to limit hold buffers. tck drives only the TAP beside the west
-pins.
+the stack and balances the top's registers to the tiles' pins plus the tiles' insertion delay. The flat skew
+limit of 100 ps, less the 80 ps allowed inside a tile, leaves 20 ps for the spread of arrival between the
+tiles' pins and the top's registers that exchange data with them. The SRAM clock pins are moved onto the
+register tree after CTS to limit hold buffers. tck drives only the TAP beside the west pins.
+
+Clock hand-over
+---------------
+
+Each tile's clk pin is driven by a BUFx12_ASAP7_75t_L of its own (``tile_clock_driver_T`` for tile T),
+placed in the channel beside the pin on a site that the floorplan keeps free for it. The tile's tree
+therefore starts from the same sharp edge whatever the top's tree does upstream, and the delay that
+balances the tiles against the top's registers is added ahead of these drivers, never between a driver and
+its pin. Chip integration is asked for the same edge at bcu's clk pin (doc/integration.rst), and both
+levels' constraints give clk a BUFx12_ASAP7_75t_L as its driving cell.
+
+Every clock path on both levels is limited to 75 ps of slew (``set_max_transition -clock_path``). The one
+value holds at every corner and binds at SS. Sign-off holds clock pins to 60 ps at the typical corner. A
+clock buffer's output slew at SS is 1.46 times its slew at TT (BUFx12 at 20 to 50 fF), while the wire's
+share is the same at every corner because there is one RC set. On the routed top a register clock pin that
+read 79 ps at SS read 60.9 ps at TT, a ratio of 1.30. So 60 ps at TT corresponds to 78 ps at SS, and 3 ps
+are kept for the difference between the flow's extraction and sign-off's. The trees of both levels are
+built to meet 75 ps at SS, and a check of the project's own reads every clock-tree pin on the final layouts
+at each corner and mode.
+
+The hand-over slew at a tile's clk pin is the driver's output slew into the pin's 12.8 fF (SS) to 13.2 fF
+(FF) and a few um of wire, with the driver's input at the 75 ps limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - slew at the tile's clk pin and bcu's clk pin
+   * - SS
+     - 26 ps
+   * - TT
+     - 19 ps
+   * - FF
+     - 15 ps
+
+The tile's Liberty views are characterised at these slews, one corner a session. write_timing_model times
+the block without the constraints' derates, so each input pin's setup and hold check value is raised by the
+difference that the 5% derates make to that pin's worst requirement, found by timing the same session with
+and without them (input delay 0 at every input). The minimum and maximum clock-tree path values are scaled
+by the early and late derates. The top's timer derates the views' delay arcs itself, so those are left as
+written. bcu's hand-off Liberty is characterised the same way at the slews above, and a check of the
+project's own compares every input pin's setup and hold check in each view with the flat analysis of the
+netlists and extracted parasitics at SS and FF, and fails where a view reads more leniently.
 
 Power grid and bumps
 --------------------
