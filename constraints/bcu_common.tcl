@@ -31,9 +31,6 @@ set_case_analysis $test_controls [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# chip integration drives clk from a BUFx12 beside the pin, as the top drives the tiles
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports clk]
-
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]

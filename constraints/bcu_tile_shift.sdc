@@ -18,9 +18,6 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# the top drives clk from a BUFx12 beside the pin
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports clk]
-
 # clock tree
 set_max_transition -clock_path 75 [get_clocks clk]
 

@@ -97,6 +97,55 @@ a failing case were kept. The specification has been corrected for every finding
      - The outline is sized from the area after scan replacement plus a hold-buffer allowance, and the die
        height from seven tile pitches plus one table height, about 540 um.
      - the floorplan check in CI (utilisation of the placed tile, 55.7% in runs/tile_placement.rst)
+   * - R12
+     - Both levels' constraints give clk a BUFx12_ASAP7_75t_L driving cell. signoff run --early on the current
+       tile and top fails its sdc check on driver/func and driver/shift (and driver/mbist at the top), which
+       read clk as driven by BUFx12_ASAP7_75t_L where the specification has BUFx4_ASAP7_75t_R, so CI fails at
+       every landing. Behind BUFx4_ASAP7_75t_R the tile's own root reads 81.2 ps at SS (clkbuf_0_clk/A, 78.1 ps
+       at clkbuf_regs_0_clk/A), over the new 75 ps limit, against 56.6 ps behind the BUFx12.
+     - high
+     - clk keeps BUFx4_ASAP7_75t_R in both levels' constraints, and the hand-over edge is set only in the
+       sessions that write the views. The tile's tree is rooted beside its clk pin, so that the wire from the
+       pin meets 75 ps at SS behind BUFx4_ASAP7_75t_R.
+     - signoff run --early on both levels (fails on the current SDC), clock-slew on the tile, to be run
+   * - R13
+     - mend_tree_slew takes a buffer input only where get_property is_clock is true, and OpenROAD sets that on
+       Liberty clock pins alone (registers, clock gates, SRAMs and tiles). On the current top's cts.odb it is
+       0 on all 35,804 pins named A, so neither the pass after CTS (60 ps) nor the one after global routing (65 ps)
+       splits a wire. That tree has 108 buffer inputs over 65 ps on the global route at SS and 28 over 75 ps
+       extracted (clkbuf_leaf_286_clk_regs/A at 153.6 and 122.0 ps).
+     - high
+     - The pins are found by the clocks that reach them, as scripts/clock_slew.tcl does, or by the walk of the
+       tree that clock_balance.tcl makes, and the step stops with an error when it finds no buffer input.
+     - FLW-0960 in the logs of CTS and global routing, clock-slew on the rebuilt top, to be run
+   * - R14
+     - The 75 ps limit at SS rests on one pin's ratio of SS to TT slew (1.30). On the signed-off top the
+       register clock pin that sign-off reads worst at TT (u_output_buffer.write_pass_done, 48.2 ps at TT and
+       55.6 ps at SS) has a ratio of 1.15, the lowest of the 8,268 register clock pins. At that ratio a pin at
+       75 ps at SS reads 65 ps at TT, over sign-off's 60 ps.
+     - medium
+     - The limit is derived from the lowest ratio (60 ps times 1.15 is 69 ps, less the 3 ps kept for
+       extraction, so 66 ps), or clock-slew also holds register clock pins to 60 ps at TT.
+     - sign-off's clocks check at TT, clock-slew at TT, to be run
+   * - R15
+     - Balancing adds whole 24 ps stages by rounding, so a tile lands up to 12 ps either side of the target.
+       On the current flat arrivals at SS, aligning to tile 2's middle register (614.5 ps) gives tile 6
+       (578.1 ps) two stages, 11.6 ps late, and tile 3 (584.1 ps) one, 6.5 ps early. The tiles alone then
+       take 18 of the 20 ps left beside the tiles' 80 ps, and the top's own registers already span 71.3 ps
+       (544.1 to 615.5 ps). A tile that used its 80 ps would put the flat skew near 123 ps.
+     - medium
+     - The last stage ahead of each tile's driver is a delay cell of about half a step, and the specification
+       shares out the 100 ps by the measured spreads (the top's registers, the rounding, and a tile tree of
+       at most 25 ps against 21.1 ps now) in place of 80 and 20.
+     - make checks (flat timing, flat skew) on the rebuilt top, to be run
+   * - R16
+     - The specification says chip integration is asked for the BUFx12 edge at bcu's clk pin, and bcu's views
+       are written at 26, 19 and 15 ps. doc/integration.rst still times every input as driven by
+       BUFx4_ASAP7_75t_R, which gives 47 ps at SS and 21 ps at FF into bcu's 10.5 fF clk pin.
+     - low
+     - doc/integration.rst asks for a driver that gives at most 26, 19 and 15 ps at bcu's clk pin at SS, TT
+       and FF.
+     - view-check on bcu's hand-off Liberty, to be run
 
 The arithmetic (64-bit sums for up to 256 slots, the ModDown constants and the error below N), the bank
 capacities and the rate of 12 cycles a coefficient at N = 12 were recomputed in the review and hold.

@@ -513,43 +513,52 @@ register tree after CTS to limit hold buffers. tck drives only the TAP beside th
 Clock hand-over
 ---------------
 
-Each tile's clk pin is driven by a BUFx12_ASAP7_75t_L of its own (``tile_clock_driver_T`` for tile T),
-placed in the channel beside the pin on a site that the floorplan keeps free for it. The tile's tree
-therefore starts from the same sharp edge whatever the top's tree does upstream, and the delay that
-balances the tiles against the top's registers is added ahead of these drivers, never between a driver and
-its pin. Chip integration is asked for the same edge at bcu's clk pin (doc/integration.rst), and both
-levels' constraints give clk a BUFx12_ASAP7_75t_L as its driving cell.
+Each level's tree starts at a BUFx12_ASAP7_75t_L (``clock_root``) placed beside its clk pin, so that the
+pin sees one buffer input whatever drives it and the long wire to the tree's first buffers starts from a
+sharp edge. Sign-off drives every port, clk included, from BUFx4_ASAP7_75t_R.
 
-Every clock path on both levels is limited to 75 ps of slew (``set_max_transition -clock_path``). The one
-value holds at every corner and binds at SS. Sign-off holds clock pins to 60 ps at the typical corner. A
-clock buffer's output slew at SS is 1.46 times its slew at TT (BUFx12 at 20 to 50 fF), while the wire's
-share is the same at every corner because there is one RC set. On the routed top a register clock pin that
-read 79 ps at SS read 60.9 ps at TT, a ratio of 1.30. So 60 ps at TT corresponds to 78 ps at SS, and 3 ps
-are kept for the difference between the flow's extraction and sign-off's. The trees of both levels are
-built to meet 75 ps at SS, and a check of the project's own reads every clock-tree pin on the final layouts
-at each corner and mode.
+Each tile's clk pin is driven by a BUFx12_ASAP7_75t_L of its own (``tile_clock_driver_T``), placed on sites
+that the floorplan keeps free in the channel beside the pin, about 3 um from it. The tile's tree therefore
+starts from the same edge whatever the top's tree does upstream, and the delay that balances the tiles
+against the top's registers is added ahead of these drivers, never between a driver and its pin.
 
-The hand-over slew at a tile's clk pin is the driver's output slew into the pin's 12.8 fF (SS) to 13.2 fF
-(FF) and a few um of wire, with the driver's input at the 75 ps limit:
+Every clock path on both levels is limited to 75 ps of slew (``set_max_transition -clock_path``), 9% of the
+core clock's period. The one value holds at every corner and binds at SS, since a clock buffer's output slew
+at SS is 1.46 times its slew at TT while the wire's share is the same at every corner (one RC set). The trees
+of both levels are built to meet it at SS, and a check of the project's own reads every clock-tree pin on the
+final layouts at each corner and mode. The limit does not by itself keep register clock pins under
+sign-off's 60 ps at TT: a pin whose slew is mostly wire reads nearly as much at TT as at SS. Register, SRAM
+and clock-gate clock pins are therefore mended in the flow from 60 ps at SS, and sign-off holds them to 60 ps
+at TT.
+
+The views are characterised at the slew that their clk pin is handed over. At a tile's pin this is the
+driver's output slew into the pin's load, clock_root's input and a few um of wire, with the driver's input
+at the 75 ps limit. At bcu's pin it is BUFx4_ASAP7_75t_R's output slew into the same load, the edge of the
+port environment that sign-off uses, which chip integration is asked to meet or better (doc/integration.rst).
+Both loads lie below the libraries' smallest load point (5.76 fF), where the tables are read.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - slew at the tile's clk pin and bcu's clk pin
+     - slew at a tile's clk pin
+     - slew at bcu's clk pin
    * - SS
-     - 26 ps
+     - 18 ps
+     - 21 ps
    * - TT
-     - 19 ps
+     - 13 ps
+     - 14 ps
    * - FF
-     - 15 ps
+     - 11 ps
+     - 10 ps
 
-The tile's Liberty views are characterised at these slews, one corner a session. write_timing_model times
-the block without the constraints' derates, so each input pin's setup and hold check value is raised by the
-difference that the 5% derates make to that pin's worst requirement, found by timing the same session with
-and without them (input delay 0 at every input). The minimum and maximum clock-tree path values are scaled
-by the early and late derates. The top's timer derates the views' delay arcs itself, so those are left as
-written. bcu's hand-off Liberty is characterised the same way at the slews above, and a check of the
+The Liberty views are written one corner a session. write_timing_model times the block without the
+constraints' derates, so each input pin's setup and hold check value is raised by the difference that the
+5% derates make to that pin's worst slack, found by timing the same session with and without them (input
+delay 0 at every input). Clock uncertainty cancels in that difference, and there is no common clock path
+inside the block to credit. The minimum and maximum clock-tree path values are scaled by the early and late
+derates. The top's timer derates the views' delay arcs itself, so those are left as written. A check of the
 project's own compares every input pin's setup and hold check in each view with the flat analysis of the
 netlists and extracted parasitics at SS and FF, and fails where a view reads more leniently.
 

@@ -3,7 +3,11 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_RUN = $(TOP_SCRIPT_ENV) openroad -threads $(HANDOFF_THREADS) -no_init -exit $(TOP_CONFIG)/handoff.tcl
+# clk's slew at bcu's pin that chip integration is asked for, in ps, and the constraints' derates, which
+# scripts/view_derate.py puts into the views' check values
+HANDOFF_CLOCK_SLEWS := SS 21 TT 14 FF 10
+HANDOFF_RUN = $(TOP_SCRIPT_ENV) HANDOFF_CLOCK_SLEWS='$(HANDOFF_CLOCK_SLEWS)' VIEW_EARLY_DERATE=$(VIEW_EARLY_DERATE) \
+	VIEW_LATE_DERATE=$(VIEW_LATE_DERATE) openroad -threads $(HANDOFF_THREADS) -no_init -exit $(TOP_CONFIG)/handoff.tcl
 
 .PHONY: all handoff handoff-tile handoff-top
 all: handoff
@@ -36,8 +40,12 @@ $(HANDOFF)/bcu_tile/bcu_tile.odb: $(TILE_BUILD)/final.odb $(TILE_VIEW_DIR)/bcu_t
 
 # the top after its ECO, with the tile's layout merged into its GDS
 $(HANDOFF)/bcu/bcu.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.gds $(TOP_VIEWS) $(IR_BUILD)/top/virus.saif \
-		$(TOP_CONFIG)/handoff.tcl $(TOP_CONFIG)/handoff.sdc $(TOP_SDC)
+		$(TOP_CONFIG)/handoff.tcl $(TOP_CONFIG)/handoff.sdc $(TOP_SDC) flow/view_slacks.tcl scripts/view_derate.py
 	$(call handoff_sessions,bcu,$(TOP_BUILD)/eco.odb,func mbist shift)
+	for name in slow typ fast; do \
+	  $(or $(PYTHON),python3) scripts/view_derate.py --view $(@D)/bcu_$$name.lib --slacks $(@D)/bcu_$$name.lib.slacks \
+	    --early $(VIEW_EARLY_DERATE) --late $(VIEW_LATE_DERATE) || exit 1; \
+	done
 	cp $(TOP_BUILD)/eco.gds $(@D)/bcu.gds
 	cp $(IR_BUILD)/top/virus.saif $(@D)/bcu_virus.saif
 	cp $(TOP_BUILD)/eco.odb $@

@@ -74,7 +74,7 @@ tile-route: $(TILE_BUILD)/routed.odb
 tile-final: $(TILE_BUILD)/final.odb
 
 $(TILE_STAMPS)/cts.sum: STAMP_FILES = $(addprefix $(TILE_CONFIG)/,cts.mk pre_cts.tcl post_cts.tcl) \
-	constraints/bcu_tile_func.sdc
+	flow/clock_root.tcl constraints/bcu_tile_func.sdc
 
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/placed.odb $(TILE_STAMPS)/cts.sum
 	cp $(TILE_BUILD)/placed.odb $(TILE_RESULTS)/3_place.odb
@@ -124,7 +124,7 @@ tile-views: $(TILE_VIEW_DIR)/bcu_tile.lef
 tile-views-placed: $(TILE_BUILD)/views_placed/bcu_tile.lef
 
 # corner, its libraries, and the clock slew in ps that the top's driver hands over at the tile's clk pin
-VIEW_CORNERS := slow:WC:26 typ:TC:19 fast:BC:15
+VIEW_CORNERS := slow:WC:18 typ:TC:13 fast:BC:11
 # the constraints' derates, early and late
 VIEW_EARLY_DERATE := 0.95
 VIEW_LATE_DERATE := 1.05
@@ -136,7 +136,7 @@ TILE_VIEWS_RECIPE = \
 	  VIEW_LIBS="$$($(TILE_ORFS) print-$${libs}_NLDM_LIB_FILES 2>/dev/null | sed -n "s/^$${libs}_NLDM_LIB_FILES: //p")" \
 	  TILE_DB=$< VIEW_SDC=$(TILE_CONFIG)/views.sdc VIEW_CORNER=$$name VIEW_DIR=$(@D) VIEW_STAGE=$(1) \
 	  VIEW_CLOCK_SLEW=$$slew VIEW_EARLY_DERATE=$(VIEW_EARLY_DERATE) VIEW_LATE_DERATE=$(VIEW_LATE_DERATE) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  VIEW_SLACKS_SCRIPT=flow/view_slacks.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -threads 4 -no_init -exit $(TILE_CONFIG)/views.tcl > $(@D)/$$name.log 2>&1 || exit 1; \
 	  $(or $(PYTHON),python3) scripts/view_derate.py --view $(@D)/bcu_tile_$$name.lib \
 	    --slacks $(@D)/bcu_tile_$$name.lib.slacks --early $(VIEW_EARLY_DERATE) --late $(VIEW_LATE_DERATE) \
@@ -145,7 +145,8 @@ TILE_VIEWS_RECIPE = \
 	cp $(TILE_CONFIG)/views.sdc $(@D)/bcu_tile.sdc && \
 	mv $(@D)/bcu_tile.lef.new $@
 
-$(TILE_STAMPS)/views.sum: STAMP_FILES = $(TILE_CONFIG)/views.tcl $(TILE_CONFIG)/views.sdc scripts/view_derate.py
+$(TILE_STAMPS)/views.sum: STAMP_FILES = $(TILE_CONFIG)/views.tcl $(TILE_CONFIG)/views.sdc flow/view_slacks.tcl \
+	scripts/view_derate.py
 $(TILE_STAMPS)/views.sum: STAMP_TEXT = $(VIEW_CORNERS) $(VIEW_EARLY_DERATE) $(VIEW_LATE_DERATE)
 
 $(TILE_VIEW_DIR)/bcu_tile.lef: $(TILE_BUILD)/final.odb $(TILE_STAMPS)/views.sum

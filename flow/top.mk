@@ -36,10 +36,13 @@ top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/timing/summary.txt $(TOP_BUILD)/
 top-ir-early: $(TOP_BUILD)/ir/summary.txt
 
 # synthesis, tiles and SRAMs as black boxes
-$(TOP_STAMPS)/synth.sum: STAMP_FILES = $(TOP_RTL) $(addprefix $(TOP_CONFIG)/,config.mk synth.mk synth_keep.tcl)
+$(TOP_STAMPS)/synth.sum: STAMP_FILES = $(TOP_RTL) $(addprefix $(TOP_CONFIG)/,config.mk synth.mk synth_keep.tcl) \
+	$(TOP_VIEWS)
 $(TOP_STAMPS)/synth.sum: STAMP_TEXT = $(TOP_DONT_USE)
 
-$(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum $(TOP_VIEWS)
+$(TOP_STAMPS)/synth.sum: | $(TOP_VIEWS)
+
+$(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
@@ -142,7 +145,7 @@ top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final/summary.txt $(TOP_BUILD)/fi
 
 # clock tree, early branches delayed, SRAM clock pins onto the register tree, timing repair
 $(TOP_STAMPS)/cts.sum: STAMP_FILES = $(TOP_SDC) $(addprefix $(TOP_CONFIG)/,cts.mk pre_cts.tcl post_cts.tcl \
-	clock_balance.tcl views.tcl)
+	clock_tree.tcl clock_balance.tcl views.tcl) flow/clock_root.tcl
 $(TOP_STAMPS)/cts.sum: STAMP_TEXT = $(TOP_LATE_DONT_USE)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_STAMPS)/cts.sum
@@ -153,7 +156,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_STAMPS)/cts.sum
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # global route with repair; global_route stops on overflow
-$(TOP_STAMPS)/grt.sum: STAMP_FILES = $(addprefix $(TOP_CONFIG)/,route.mk pre_grt.tcl)
+$(TOP_STAMPS)/grt.sum: STAMP_FILES = $(addprefix $(TOP_CONFIG)/,route.mk pre_grt.tcl post_grt.tcl \
+	clock_tree.tcl clock_balance.tcl views.tcl)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_STAMPS)/grt.sum
 	cp $(TOP_BUILD)/cts.odb $(TOP_RESULTS)/4_cts.odb
@@ -232,26 +236,13 @@ TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco
 # the typical corner under sign-off's 60 ps (79 ps at SS read 60.9 ps at TT in the first whole run)
 # ECO_TILE_PIN_SLEW: the slew limit set on the design, which reaches the tiles' input pins (their view has
 # none); the library gives every other pin the same 320 ps
-# ECO_FULL_ROUTE = 1 (the default) routes every net again from fresh guides at once in the first round; with
-# 0 the round routes again only the nets it clears and their neighbours', and routes every net after a
-# second pin without access point. On the rebuild of the current flow the narrower routing left about 310
-# violations twice (64 passes, 74 minutes each), where the base flow's routing of every net from its guides
-# had left none; most of them were a supply rail against the clock roots' non-default spacing, which the
-# router measures on the wires it keeps in a session that loads a routed database (route_keeping_ndr,
-# eco_route_finish.tcl, now takes the rule off those nets; the first round's routing predates it)
-ECO_FULL_ROUTE ?= 1
-# the skew round routes again only the nets of its new buffers and of their row neighbours (0, the
-# default), through route_keeping_ndr: every wire that the first two rounds judged on their extraction
-# stays, and the round costs the router's passes over the die, not a routing of every net (about 110
-# minutes); 1 routes every net again as the first round does
-ECO_SKEW_FULL_ROUTE ?= 0
 TOP_ECO_SETTINGS = ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-	ECO_CLOCK_PIN_SLEW=65 ECO_TILE_PIN_SLEW=320 ECO_FULL_ROUTE=$(ECO_FULL_ROUTE)
+	ECO_CLOCK_PIN_SLEW=65 ECO_TILE_PIN_SLEW=320
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco/summary.txt $(TOP_BUILD)/eco.gds
 
-$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG)/eco.tcl
+$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG)/eco.tcl $(TOP_CONFIG)/eco_route_finish.tcl
 $(TOP_STAMPS)/eco.sum: STAMP_TEXT = $(TOP_ECO_SETTINGS) $(TOP_LATE_DONT_USE)
 
 # the first round in two stages: its repair and routing end in eco_routed.odb with the router's markers, and
@@ -297,7 +288,7 @@ $(TOP_BUILD)/eco_round2.odb: $(TOP_BUILD)/eco_round1.odb $(TOP_STAMPS)/eco_size.
 TOP_ECO_SKEW_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_skew
 TOP_ECO_SKEW_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_SIZE_RESULTS)/6_final.spef) ECO_SKEW_TARGET=90 \
 	ECO_SKEW_HOLD_MARGIN=5 ECO_SKEW_SETUP_MARGIN=10 \
-	ECO_SKEW_CELLS='BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L' ECO_FULL_ROUTE=$(ECO_SKEW_FULL_ROUTE)
+	ECO_SKEW_CELLS='BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L'
 
 $(TOP_STAMPS)/eco_skew.sum: STAMP_FILES = $(TOP_CONFIG)/eco_skew.tcl $(TOP_CONFIG)/eco_route_finish.tcl
 $(TOP_STAMPS)/eco_skew.sum: STAMP_TEXT = $(TOP_ECO_SKEW_SETTINGS) $(TOP_LATE_DONT_USE)

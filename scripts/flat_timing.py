@@ -102,7 +102,7 @@ def level_files(folder, corners):
     for corner in corners:
         spef = folder / "parasitics" / f"{corner}.spef"
         if not spef.is_file():
-            raise CannotRun(f"no parasitics at {spef}; the flat run needs the extracted SPEF of every corner")
+            raise CannotRun(f"no parasitics at {spef}; every corner needs that level's extracted SPEF")
         parasitics[corner] = spef
     return netlist, parasitics
 
@@ -273,7 +273,7 @@ def read_session(folder, log, code):
     return result
 
 
-def judge(mode, corner, result):
+def judge(mode, corner, result, slew_limit=None):
     misses = [f"{mode} {corner}: {error}" for error in result["errors"]]
     if misses:
         return misses
@@ -299,6 +299,14 @@ def judge(mode, corner, result):
         if entry["skew"] > limit:
             misses.append(f"{mode} {corner}: {entry['clock']} skew {entry['skew']:.1f} ps over {limit:.0f} ps "
                           f"in {entry['group']}")
+    if slew_limit is not None:
+        limit, _, place = slew_limit
+        if not result["clock_slew"]:
+            misses.append(f"{mode} {corner}: no clock slew was read")
+        for entry in result["clock_slew"]:
+            if entry["slew"] > limit:
+                misses.append(f"{mode} {corner}: {entry['clock']} clock slew {entry['slew']:.1f} ps over {limit:g} ps "
+                              f"({place}) in {entry['region']} at {entry['pin']}")
     return misses
 
 
@@ -337,6 +345,11 @@ def check(args):
         corners = list(ALL_CORNERS)
         print(f"{limited[0][2]} limits the clock-path slew, so every corner is timed: {' '.join(corners)}")
 
+    slew_limits = {}
+    for mode, sdc in zip(args.modes, constraints):
+        mode_limits = clock_path_limits(sdc) + (clock_path_limits(args.extra_sdc) if args.extra_sdc else [])
+        slew_limits[mode] = min(mode_limits, default=None)
+
     tile_netlist, tile_spef = level_files(tile_folder, corners)
     top_netlist, top_spef = level_files(top_folder, corners)
     inputs = {"netlists": [tile_netlist, top_netlist], "tiles": tile_instances(top_netlist),
@@ -355,7 +368,7 @@ def check(args):
 
     misses = []
     for (mode, corner), result in results.items():
-        misses += judge(mode, corner, result)
+        misses += judge(mode, corner, result, slew_limits[mode])
     rows = table(results)
     rows.append("")
     for (mode, corner), result in results.items():
@@ -380,7 +393,8 @@ def check(args):
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "summary.txt").write_text("\n".join(rows + closing) + "\n")
     summary = {"verdict": "pass" if not misses else "fail", "misses": misses,
-               "limits_ps": {"flat_skew": FLAT_SKEW, "tile_skew": TILE_SKEW},
+               "limits_ps": {"flat_skew": FLAT_SKEW, "tile_skew": TILE_SKEW,
+                             "clock_path": {mode: None if limit is None else limit[0] for mode, limit in slew_limits.items()}},
                "inputs": {"tile": str(tile_folder), "top": str(top_folder), "corners": corners, "modes": list(args.modes),
                           "extra_sdc": str(args.extra_sdc) if args.extra_sdc else None},
                "sessions": [dict(result, mode=mode, corner=corner) for (mode, corner), result in results.items()]}
@@ -452,6 +466,10 @@ def self_test(args):
                     "  break\n"
                     "}\n")
 
+    # a clock-path limit below the slew of every clock pin
+    tight = folder / "tight_clock_limit.sdc"
+    tight.write_text("set_max_transition -clock_path 5 [all_clocks]\n")
+
     def session(name):
         path = folder / name / "summary.json"
         sessions = json.loads(path.read_text())["sessions"] if path.is_file() else []
@@ -467,6 +485,8 @@ def self_test(args):
          lambda good, bad: bad["setup_wns"] < good["setup_wns"] - 300),
         ("late_register", ["--top", str(args.top), "--extra-sdc", str(late)], r"FAIL  func SS: clk skew .* in tile\[3\]\.u_tile",
          lambda good, bad: tile_skew(bad, "tile[3].u_tile") > tile_skew(good, "tile[3].u_tile") + 400),
+        ("tight_clock_limit", ["--top", str(args.top), "--extra-sdc", str(tight)], r"FAIL  func SS: clk clock slew .* over 5 ps",
+         None),
     ]
 
     def run_case(name, options):

@@ -1,10 +1,10 @@
-# the tree builder lays out its H-tree by wire length and balances only the tiles' branch against the
-# registers, so leaves among the staggered tables and along the die's edges come out more than 100 ps
-# apart; each branch whose sinks all arrive early is delayed towards the target arrival, by buffers ahead
-# of its net, as near the root as its sinks allow. The target is the latest sink, or the latest tile's
-# middle register if that is later, since the tiles hold most of the registers and their tree cannot be
-# shortened from the top. With the arrival that 98% of sinks reach as the target, the 80 sinks beyond it
-# (table 7's collar in the die's far corner) set the flat skew at 114 ps.
+# Each branch of the tree whose sinks all arrive early is delayed towards the target arrival by buffers ahead
+# of its net, as near the root as its sinks allow. The tree builder lays out its H-tree by wire length and
+# balances only the tiles' branch against the registers, so leaves among the staggered tables and along the
+# die's edges come out too far apart for the flat skew limit. The target is the latest sink, or the latest
+# tile's middle register if that is later, since the tiles hold most of the registers and their tree cannot
+# be shortened from the top. A tile is a sink at its clock driver's input, and its delay goes ahead of the
+# driver. The caller sets the parasitics (placement or global_routing) and the new buffers' name prefix.
 set ::balance_corner slow
 
 # one BUFx12 driving the next, at the slow corner
@@ -27,73 +27,170 @@ proc late_arrival { pin } {
   return $latest
 }
 
-estimate_parasitics -placement
+estimate_parasitics -$::balance_parasitics
 sta::worst_slack_cmd max
 set tile_tree [tile_clock_tree $::env(TILE_VIEWS)/bcu_tile_slow.lib]
 set tile_insertion [expr { ([dict get $tile_tree min] + [dict get $tile_tree max]) / 2 }]
 
 # every net of the tree from the port down through buffers and clock gates, with its children and the
 # arrival at its own sinks; a tile counts at its pin's arrival plus the middle of its measured insertion
-set block [ord::get_db_block]
-set root [[$block findBTerm clk] getNet]
-set order {}
-set children [dict create]
-set sinks [dict create]
-set tiles [dict create]
-set queue [list $root]
-while { [llength $queue] } {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  lappend order $net
-  dict set children $net {}
-  dict set sinks $net {}
-  foreach pin [$net getITerms] {
-    if { [$pin getIoType] ne "INPUT" } {
-      continue
-    }
-    set master [[$pin getInst] getMaster]
-    set name [$master getName]
-    set output ""
-    if { [string match BUF* $name] } {
-      set output [[[$pin getInst] findITerm Y] getNet]
-    } elseif { [string match ICG* $name] } {
-      set output [[[$pin getInst] findITerm GCLK] getNet]
-    }
-    if { $output ne "" } {
-      if { $output ne "NULL" } {
-        dict lappend children $net $output
-        lappend queue $output
+proc tree_arrivals { root } {
+  set ::order {}
+  set ::children [dict create]
+  set ::sinks [dict create]
+  set ::tiles [dict create]
+  set ::gates [dict create]
+  set ::latest_sink ""
+  set ::latest_arrival ""
+  set queue [list $root]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend ::order $net
+    dict set ::children $net {}
+    dict set ::sinks $net {}
+    foreach pin [$net getITerms] {
+      if { [$pin getIoType] ne "INPUT" } {
+        continue
       }
-      continue
+      set master [[$pin getInst] getMaster]
+      set name [$master getName]
+      set output ""
+      if { [string match tile_clock_driver_* [[$pin getInst] getName]] } {
+        set tile_pin ""
+        foreach load [[[[$pin getInst] findITerm Y] getNet] getITerms] {
+          if { [$load getIoType] eq "INPUT" } {
+            set tile_pin $load
+          }
+        }
+        set arrival [late_arrival [sta::find_pin [$tile_pin getName]]]
+        if { $arrival eq "" } {
+          utl::error FLW 961 "no clock arrival at [$tile_pin getName]"
+        }
+        set arrival [expr { $arrival + $::tile_insertion }]
+        dict lappend ::tiles $net [list $pin $arrival]
+        dict lappend ::sinks $net $arrival
+        continue
+      }
+      if { [string match BUF* $name] } {
+        set output [[[$pin getInst] findITerm Y] getNet]
+      } elseif { [string match ICG* $name] } {
+        set output [[[$pin getInst] findITerm GCLK] getNet]
+        if { $output ne "NULL" } {
+          dict set ::gates $output $pin
+        }
+      }
+      if { $output ne "" } {
+        if { $output ne "NULL" } {
+          dict lappend ::children $net $output
+          lappend queue $output
+        }
+        continue
+      }
+      set arrival [late_arrival [sta::find_pin [$pin getName]]]
+      if { $arrival eq "" } {
+        continue
+      }
+      if { [$master isBlock] } {
+        set arrival [expr { $arrival + $::tile_insertion }]
+        dict lappend ::tiles $net [list $pin $arrival]
+      }
+      dict lappend ::sinks $net $arrival
+      if { $::latest_arrival eq "" || $arrival > $::latest_arrival } {
+        set ::latest_sink [$pin getName]
+        set ::latest_arrival $arrival
+      }
     }
-    set arrival [late_arrival [sta::find_pin [$pin getName]]]
-    if { $arrival eq "" } {
-      continue
+  }
+
+  # latest arrival in each net's subtree
+  set ::latest [dict create]
+  foreach net [lreverse $::order] {
+    set value ""
+    foreach arrival [dict get $::sinks $net] {
+      if { $value eq "" || $arrival > $value } {
+        set value $arrival
+      }
     }
-    if { [$master isBlock] } {
-      set arrival [expr { $arrival + $tile_insertion }]
-      dict lappend tiles $net [list $pin $arrival]
+    foreach child [dict get $::children $net] {
+      set arrival [dict get $::latest $child]
+      if { $arrival ne "" && ($value eq "" || $arrival > $value) } {
+        set value $arrival
+      }
     }
-    dict lappend sinks $net $arrival
+    dict set ::latest $net $value
+  }
+
+  set ::latest_tile ""
+  dict for {net values} $::tiles {
+    foreach tile $values {
+      set arrival [lindex $tile 1]
+      if { $::latest_tile eq "" || $arrival > $::latest_tile } {
+        set ::latest_tile $arrival
+      }
+    }
   }
 }
 
-# target: the arrival that the latest few sinks exceed
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
+set ::tile_insertion $tile_insertion
+tree_arrivals $root
+
+# A gated branch that ends later than the latest tile would set the whole tree's target, so its clock gate
+# hangs higher in the tree, on the nearest net upstream whose driver is early enough by the branch's excess.
+# The balancing below then delays it as any other branch.
+set hoisted 0
+dict for {gated pin} $::gates {
+  set excess [expr { [dict get $::latest $gated] - $::latest_tile }]
+  if { $::latest_tile eq "" || [dict get $::latest $gated] eq "" || $excess <= $balance_step } {
+    continue
+  }
+  set arrival [late_arrival [sta::find_pin [$pin getName]]]
+  set net [$pin getNet]
+  set chosen ""
+  while { [set driver [$net getFirstOutput]] ne "NULL" } {
+    set input [[$driver getInst] findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      break
+    }
+    set net [$input getNet]
+    set upstream [late_arrival [sta::find_pin [$input getName]]]
+    if { $upstream eq "" } {
+      break
+    }
+    set chosen $net
+    if { $arrival - $upstream >= $excess - $balance_step / 2 } {
+      break
+    }
+  }
+  if { $chosen ne "" && $chosen ne [$pin getNet] } {
+    utl::info FLW 962 [format "%s: branch %.1f ps after the latest tile, clock gate moved from %s to %s" \
+      [$pin getName] $excess [[$pin getNet] getName] [$chosen getName]]
+    $pin disconnect
+    $pin connect $chosen
+    incr hoisted
+  }
+}
+if { $hoisted } {
+  estimate_parasitics -$::balance_parasitics
+  sta::worst_slack_cmd max
+  tree_arrivals $root
+}
+set order $::order
+set children $::children
+set sinks $::sinks
+set tiles $::tiles
+set latest_tile $::latest_tile
+set latest_sink $::latest_sink
+
+# target: the latest sink, or the latest tile if that is later
 set arrivals {}
 dict for {net values} $sinks {
   lappend arrivals {*}$values
 }
 set arrivals [lsort -real $arrivals]
 set target [lindex $arrivals end]
-set latest_tile ""
-dict for {net values} $tiles {
-  foreach tile $values {
-    set arrival [lindex $tile 1]
-    if { $latest_tile eq "" || $arrival > $latest_tile } {
-      set latest_tile $arrival
-    }
-  }
-}
 if { $latest_tile ne "" && $latest_tile > $target } {
   set target $latest_tile
 }
@@ -163,7 +260,7 @@ foreach net $order {
     set stages [expr { max(0, int(round(([dict get $need $net] - $above) / $balance_step))) }]
   }
   for { set stage 0 } { $stage < $stages } { incr stage } {
-    delay_net $net $master clkdelay_[incr buffers]
+    delay_net $net $master $::balance_prefix[incr buffers]
   }
   set above [expr { $above + $stages * $balance_step }]
   foreach child [dict get $children $net] {
@@ -174,10 +271,10 @@ foreach net $order {
       lassign $tile pin arrival
       set stages [expr { max(0, int(round(($target - $arrival - $above) / $balance_step))) }]
       for { set stage 0 } { $stage < $stages } { incr stage } {
-        delay_pin $pin $master clkdelay_[incr buffers]
+        delay_pin $pin $master $::balance_prefix[incr buffers]
       }
     }
   }
 }
-utl::info FLW 953 [format "clock arrival %.1f to %.1f ps at the slow corner, latest tile %.1f ps, target %.1f ps, %d delay buffers" \
-  [lindex $arrivals 0] [lindex $arrivals end] $latest_tile $target $buffers]
+utl::info FLW 953 [format "clock arrival %.1f to %.1f ps at the slow corner (latest %s), latest tile %.1f ps, target %.1f ps, %d delay buffers" \
+  [lindex $arrivals 0] [lindex $arrivals end] $latest_sink $latest_tile $target $buffers]

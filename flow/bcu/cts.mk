@@ -2,8 +2,9 @@
 
 # one drive strength for the whole tree, so that the tiles' pins and the registers see the same stages
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# a BUFx12 drives 100 um of M5 in a few ps; the default spacing adds stages to the trunk and nothing else
-export CTS_BUF_DISTANCE = 100
+# a buffer every 60 um of the tree's wire, so that the routed tree meets the constraints' 75 ps of
+# clock-path slew at SS
+export CTS_BUF_DISTANCE = 60
 
 # the SRAM clock pins leave the clock net before the tree; after it, the early branches are delayed
 # to the latest arrivals and the SRAMs join the register tree

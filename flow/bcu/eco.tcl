@@ -1,39 +1,17 @@
-# ECO on the routed top, run by ORFS in the variant "eco" from the base variant's final database:
-# the tiles' input pins held to the library's slew limit, setup by sizing, hold by delay cells, then the
-# clock pins over the slew target, slew and load.
-# Only new and changed cells move; the nets whose pins changed lose their wires and are routed again,
-# the rest of the routing stays. Writes eco_routed.odb with the router's markers; eco_finish.tcl then routes
-# again around a few markers, places the fillers and writes 6_1_fill.odb and .sdc, from which the stock final
-# report and GDS follow.
-#
-# Parasitics: setup and hold are repaired on the base variant's extracted SPEF at each corner, where the
-# nets that the ECO creates are timed without wires. The slew repair reads wire estimates from the
-# placement instead, since the resizer's own slew calculation reads no SPEF (EST-0027); the final report
-# extracts every net again.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
+
+# base variant's extraction; nets that the ECO makes are timed without wires
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# the tiles' input pins carry no slew limit in the tile's view, so the base flow left long top wires into
-# them unbuffered: 204 tile pins read over 320 ps at SS on the second rebuild, up to 630 ps behind a BUFx3
-# (200 ps of wire), and flat timing of that rebuild failed on one of them (u_sequencer.west_first into tile
-# 0, -45.9 ps, where the tile's input cells took the slew that its view does not show). The library's own
-# limit, set on the design, applies to every pin that has none, and the slew repair below meets it
+# the tile's view gives its input pins no slew limit, so the library's limit is set on the design, where it
+# reaches every pin that has none
 set_max_transition $::env(ECO_TILE_PIN_SLEW) [current_design]
-
-# margins in ps against what the extraction of the new wires takes back
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-# clock pin slew at the slow corner above which a pin moves to the nearest leaf of the tree; sign-off
-# holds clock pins to 60 ps at the typical corner
-set clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW)
-# delay cells for the hold endpoints that repair_timing leaves, shortest first
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc eco_report { tag } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -44,10 +22,8 @@ proc eco_report { tag } {
     $tag $setup $hold $slews $caps]
 }
 
-# clock input pins of registers, SRAMs and clock gates whose slew at the slow corner is over the limit,
-# worst first. The tiles' clock pins are left out: each hangs at the end of its own delay chain, balanced
-# to the tile's latency timed at that pin's slew, and moving one to a leaf of the register tree cost 94 ps
-# of setup and 117 ps of hold in a trial on the second rebuild
+# clock pins over the limit at the slow corner, worst first. The tiles' clock pins are left out, since
+# each ends a delay chain that balances the tile's latency at that pin's slew
 proc clock_pin_slews { limit } {
   set over {}
   foreach pin [get_pins -hierarchical *] {
@@ -65,7 +41,7 @@ proc clock_pin_slews { limit } {
   return [lsort -real -decreasing -index 1 $over]
 }
 
-# each cell as it stands: master, place and the net on each pin, so that new and changed cells are found
+# master, place and pin nets of every cell
 proc snapshot { block } {
   set cells [dict create]
   foreach inst [$block getInsts] {
@@ -107,29 +83,24 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# a first slew repair, on the SPEF for the nets that it times and without wires for those that it builds;
-# in the trials, repair_timing crashed in the global router's callbacks (signal 11 in addDirtyNet, from
-# swapMaster) unless this ran first, as in the first round
+# first slew repair, on the SPEF
 repair_design -verbose
 
-# setup by sizing and Vt swaps, then hold by delay cells. The other moves need global routes of the nets
-# that they change: without a global route in the session, buffering and pin swaps crashed (signal 11 in
-# GlobalRouter::getPinGridPositions and addDirtyNet), and with one, routed nets had no usable route
-# (RSZ-0074, "found route to 1 pins, expected 5")
-# the global router's net tables, which its callback reads on every resize: on the rebuild of flow cd1690c,
-# whose slew repair above had nothing to do and so never opened a global-route session, repair_timing
-# crashed at its first resize (signal 11 in GRouteDbCbk::instItermsDirty, from swapMaster). An empty
-# incremental session fills them; no net is routed by it
+# an empty incremental session fills the global router's net tables, which its callback reads on every
+# resize. Setup is mended by sizing and Vt swaps only, since buffering and pin swaps crash or find no usable
+# route on routed nets (RSZ-0074)
 global_route -start_incremental
 global_route -end_incremental
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell just ahead of their pin, the
-# shortest that meets the margin without a setup miss there
+# hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell ahead of their pin, the shortest
+# that meets the margin. Endpoints are collected by name first, since a path found before an edit points at
+# timing graph edges that the edit replaces
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set mended 0
-# the endpoints by name first: a path found before an edit points at timing graph edges that the edit
-# replaces (an assertion in the timer stopped a trial)
 for { set round 1 } { $round <= 3 } { incr round } {
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
@@ -172,11 +143,8 @@ for { set round 1 } { $round <= 3 } { incr round } {
 }
 eco_report "after timing repair"
 
-# clock pins over the slew target, on the SPEF and after the timing repair (with the SPEF read, repair_timing
-# crashed on an edited clock net: signal 11 in a trial). A register or an SRAM moves to the leaf net whose
-# driver is nearest; a clock gate, whose branch below would arrive a tree level late on a leaf, gets a
-# buffer of its own halfway along its wire. Connections go through the timer, which drops the old net's
-# parasitics; a change in the database alone left them pointing at the moved pin.
+# clock pins over the slew target are mended after the timing repair, which crashed on an edited clock net
+# with the SPEF read. Pins move through the timer, so that the old net's parasitics are dropped
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -185,13 +153,16 @@ foreach net [$block getNets] {
   }
 }
 set clock_mends 0
-foreach entry [clock_pin_slews $clock_pin_slew] {
+foreach entry [clock_pin_slews $::env(ECO_CLOCK_PIN_SLEW)] {
   lassign $entry name slew
   set sta_pin [get_pins $name]
   set pin [sta::sta_to_db_pin $sta_pin]
   set net [$pin getNet]
   lassign [[$pin getInst] getLocation] x y
   lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+
+  # a clock gate gets a buffer halfway along its wire, since on a leaf its branch would arrive a tree
+  # level late
   if { [string match ICG* [[[$pin getInst] getMaster] getName]] } {
     incr clock_mends
     insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [list $sta_pin] \
@@ -201,6 +172,8 @@ foreach entry [clock_pin_slews $clock_pin_slew] {
       $name $slew [expr { (abs($x - $dx) + abs($y - $dy)) / 1000.0 }] [$net getName]]
     continue
   }
+
+  # registers and SRAMs to the leaf with the nearest driver
   set best ""
   foreach leaf $leaves {
     lassign [[[$leaf getFirstOutput] getInst] getLocation] lx ly
@@ -215,12 +188,13 @@ foreach entry [clock_pin_slews $clock_pin_slew] {
   utl::info FLW 963 [format "clock pin %s at %.1f ps: from %s to %s, whose driver is %.1f um away" \
     $name $slew [$net getName] [$best getName] [expr { $best_distance / 1000.0 }]]
 }
-foreach entry [clock_pin_slews $clock_pin_slew] {
+foreach entry [clock_pin_slews $::env(ECO_CLOCK_PIN_SLEW)] {
   utl::warn FLW 966 [format "clock pin %s still at %.1f ps" {*}$entry]
 }
 eco_report "after the clock pins"
 
-# slew, capacitance and fanout on wire estimates from the placement, the clock's on M5 as in the tree
+# slew, capacitance and fanout on placement estimates, since the resizer's slew calculation reads no SPEF
+# (EST-0027); clock wires on M5 as in the tree
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 eco_report "placement estimates"
@@ -228,9 +202,8 @@ eco_report "placement estimates"
 repair_design -slew_margin 5 -verbose
 eco_report "after slew repair, placement estimates"
 
-# legalise: cells that are neither new nor resized stay where they are. The moving cells keep a site
-# free on each side, since a new cell abutting a routed one left the latter's pin without an access point
-# (DRT-1231 on u_config.s_log[1]/SE in two runs on the rebuilt top)
+# legalise with every other cell locked. A moving cell keeps a free site on each side, since a new cell
+# abutting a routed one can leave that cell's pin without an access point (DRT-1231)
 proc legalise { block moving } {
   set locked {}
   foreach inst [$block getInsts] {
@@ -246,7 +219,8 @@ proc legalise { block moving } {
   }
   check_placement -verbose
 }
-# the cell and those beside it in its row, within 2 um
+
+# cells within 2 um in the same row
 proc row_neighbours { block inst } {
   set box [$inst getBBox]
   set found {}
@@ -258,6 +232,7 @@ proc row_neighbours { block inst } {
   }
   return $found
 }
+
 set moving [dict create]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && [changed $start $inst master] } {
@@ -267,14 +242,24 @@ foreach inst [$block getInsts] {
 utl::info FLW 964 "[dict size $moving] new or resized cells to legalise"
 legalise $block $moving
 
-# every net on a pin of a new, resized, moved or reconnected cell loses its wires, and so does every other
-# net of each cell that such a net reaches: a pin whose neighbours keep their wires can be left without an
-# access point (DRT-1231 stopped the first ECO round 80 minutes into routing, on a scan input of a
-# register whose input net alone was routed again)
+# every net of a new, resized, moved or reconnected cell is cleared, and so is every other net of each cell
+# that such a net reaches, because a pin boxed in by its neighbours' standing wires can be left without an
+# access point (DRT-1231)
 proc clear_net { net } {
   if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
     dict set ::eco_touched [$net getName] $net
   }
+}
+proc clear_wires {} {
+  set cleared 0
+  dict for {name net} $::eco_touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
 }
 set ::eco_touched [dict create]
 foreach inst [$block getInsts] {
@@ -290,9 +275,9 @@ dict for {name net} $::eco_touched {
     dict set reached [[$pin getInst] getName] [$pin getInst]
   }
 }
-# clock nets are left out of this second ring: their pins do not change, and once cleared among standing
-# wires the router could not route them again (the clean rebuild's first round: 308 violations left after
-# 64 passes, 246 of them a clock net against a supply rail on M1 and M2, around the scaler's clock gates)
+
+# clock nets stay out of this second ring, since none of their pins changed and the tree keeps the wires
+# that its skew was measured on
 dict for {name inst} $reached {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
@@ -301,28 +286,16 @@ dict for {name inst} $reached {
     }
   }
 }
-proc clear_wires {} {
-  set cleared 0
-  dict for {name net} $::eco_touched {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
 set cleared [clear_wires]
 utl::info FLW 965 "[dict size $::eco_touched] nets touched by the ECO or beside it, $cleared wires removed"
 
-# a trial stops here, before the hour of routing, having written nothing
+# a trial stops here, before routing, having written nothing
 if { [env_var_equals ECO_TRIAL 1] } {
   eco_report "trial, before routing"
   exit
 }
 
-# guides for the nets without wires, then detailed routing, which keeps the wires that stand; a pin left
-# without an access point clears its cell's nets and the routing runs again
+# the cell named by the last DRT-1231 in this run's newest log, since the error carries only its code
 proc last_unreachable_pin {} {
   set newest ""
   set time 0
@@ -344,46 +317,30 @@ proc last_unreachable_pin {} {
   }
   return $name
 }
+
+# only the cleared nets are routed, among the wires that stand. route_keeping_ndr takes the clock tree's
+# non-default rule off the nets that keep their wires while the router runs, because a router in a session
+# that loads a routed database measures the rule's spacing from those nets' pins to the supply rails
 source $::env(FASTROUTE_TCL)
-# every wire but the supplies', for the last attempt: the router then routes all signal and clock nets
-# again from fresh guides, as in the base flow
-proc clear_all_wires { block } {
-  set cleared 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
-set attempt 0
+source [file join [file dirname [info script]] eco_route_finish.tcl]
+
+# a pin without an access point moves its cell to a site with room and clears its old and new neighbours'
+# nets; the round stops at the third such pin
 set attempts 3
-if { [env_var_equals ECO_FULL_ROUTE 1] } {
-  utl::info FLW 971 "ECO_FULL_ROUTE: [clear_all_wires $block] wires removed, every net is routed again"
-  set attempt [expr { $attempts - 1 }]
-}
-while { 1 } {
-  incr attempt
+for { set attempt 1 } { 1 } { incr attempt } {
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 } message] } {
+  if { ![catch { route_keeping_ndr $block -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 } message] } {
     break
   }
-  # the error carries only its code; the pin is in the log that this run writes
   set name [last_unreachable_pin]
-  if { $attempt >= $attempts || ![string match *DRT-1231* $message] || $name eq "" } {
+  if { ![string match *DRT-1231* $message] || $name eq "" } {
     error $message
   }
-  if { $attempt == $attempts - 1 } {
-    # a second pin without access point: the signal nets are routed again from the guides
-    utl::warn FLW 972 "routing attempt $attempt: $message at $name; [clear_all_wires $block] wires removed, every net is routed again"
-    continue
+  if { $attempt >= $attempts } {
+    error "ECO routing: a pin of $name has no access point after $attempt routing attempts; the round stops"
   }
-  # the database keeps the escapes of the router's message (u_config.s_log\[1\]...)
+
+  # the router's message keeps the database's escapes (u_config.s_log\[1\]...)
   set inst [$block findInst $name]
   if { $inst eq "NULL" } {
     set inst [$block findInst [string map {\\ ""} $name]]
@@ -391,8 +348,6 @@ while { 1 } {
   if { $inst eq "NULL" } {
     error "$message (no cell $name)"
   }
-  # the cell moves to a site with room on both sides, and every net of its old and new neighbours is
-  # routed again
   set neighbours [row_neighbours $block $inst]
   legalise $block [dict create [$inst getName] $inst]
   lassign [$inst getLocation] x y
@@ -404,9 +359,9 @@ while { 1 } {
   }
   utl::warn FLW 969 "routing attempt $attempt: $message; [clear_wires] more wires removed around $name"
 }
-# the routed database is written with the router's markers beside it; the finishing stage (eco_finish.tcl)
-# routes again around a few markers and places the fillers, so that a change there does not route the die
-# again. More than ECO_FINISH_MAX markers stop the round here
+
+# eco_finish.tcl routes again around a few markers in a session of its own; more than ECO_FINISH_MAX stop
+# the round here
 set violations [detailed_route_num_drvs]
 set most [expr { [env_var_exists_and_non_empty ECO_FINISH_MAX] ? $::env(ECO_FINISH_MAX) : 20 }]
 if { $violations > $most } {

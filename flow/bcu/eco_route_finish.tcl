@@ -1,27 +1,17 @@
-# Finishing of an ECO round's routing, sourced by eco_finish.tcl (the first round's finishing stage),
-# eco_size.tcl and eco_skew.tcl.
+# Finishing of an ECO round's routing, sourced by eco.tcl, eco_finish.tcl, eco_size.tcl, eco_skew.tcl and
+# eco_flat.tcl.
 #
-# The detailed router can stand at a few violations from an early pass to its last: on the clean rebuild of
-# flow cd1690c, the first round's routing of every net went 11,447, 988, 498, 11 violations and then stood
-# at one from its fifth pass to its 64th, a Metal Spacing on M2 between the right edge of reorder SRAM 0 and
-# a write-data wire routed round the SRAM's corner (u_reorder.bank[0].u_sram.macro_wdata[76]). The wire ran
-# down M3 on the track next to the SRAM's edge (x 40.941 um, the edge at 40.912 um) and dropped to M2 there:
-# the VIA23 cut's M2 enclosure (14 nm each side of the cut's centre) ends 15 nm from the SRAM's M2
-# obstruction, against 18 nm spacing. Routing that net again alone from fresh guides made the same wire in
-# the router's first pass (which walks the whole die, 30 minutes at 12 threads). Clearing every signal net
-# within 1 um of the marker as well (41 nets, some of them long) left 171 violations after that pass and 78
-# halfway through the next.
-#
-# So a finishing pass clears the nets that each marker names (and a named standard cell's signal nets; a
-# named macro is not cleared, its pins carry a whole bus), and, where the marker lies against a macro, puts a
-# routing obstruction on the next layer up over the marker (50 nm each side across that layer's tracks,
-# ECO_FINISH_ALONG um along them, default 5), so that the router cannot drop a via there again. With 0.5 um
-# along, the first round's via beside reorder SRAM 0 came back 0.58 um further along the same track. ECO_FINISH_WINDOW (um, default 0)
-# clears as well every signal net with a wire that near a marker. The router then routes the cleared nets
-# among the standing wires for its first ECO_FINISH_ITERATIONS + 1 passes, and the obstructions are taken out
-# again (taking one out cannot make a violation). At most ECO_FINISH_PASSES such passes, and only when no
-# more than ECO_FINISH_MAX violations are left; otherwise, or when the report does not hold one marker for
-# each violation counted, or a marker names nothing that can be cleared, the round stops.
+# The router can stand at a few markers from an early pass to its last, and routing a marker's net again
+# alone rebuilds the same wire. So a finishing pass clears the nets that each marker names (and a named
+# standard cell's signal nets; a named macro is not cleared, its pins carry a whole bus), and, where the
+# marker lies against a macro, puts a routing obstruction on the next layer up over the marker (50 nm each
+# side across that layer's tracks, ECO_FINISH_ALONG um along them, default 5), so that the router cannot
+# drop a via there again. ECO_FINISH_WINDOW (um, default 0) clears as well every signal net with a wire that
+# near a marker. The router then routes the cleared nets among the standing wires for its first
+# ECO_FINISH_ITERATIONS + 1 passes, and the obstructions are taken out again. At most ECO_FINISH_PASSES such
+# passes, and only when no more than ECO_FINISH_MAX violations are left; otherwise, or when the report does
+# not hold one marker for each violation counted, or a marker names nothing that can be cleared, the round
+# stops. The case that led to this is in runs/closure.rst.
 
 # the markers of the router's report: a list of {nets box layer macro}, nets a dict of database nets, box in
 # database units; an unknown name, a marker without a box, or a marker naming nothing to clear stops the round
@@ -159,18 +149,13 @@ proc wire_signature { wire } {
   return [list $length [lsort $vias]]
 }
 
-# Detailed routing of a database that was loaded routed. The clock tree's root nets carry its non-default
-# rule (CTS_NDR_0: double spacing, 36 nm on M1 to M3). In a session that loads a routed database, the router
-# measures that spacing from the VIA12 and M1 and M2 shapes at those nets' pins to the supply rails and marks
-# each: on the first round's routed database of the rebuild of flow cd1690c its first pass, with no net
-# cleared, read 250 Metal Spacing markers on M1 and M2, 249 of them a supply rail against one of 64 of the 66
-# nets with the rule, and its later passes changed no wire (the one other marker was the via beside reorder
-# SRAM 0). The routing session's router, which had routed those nets, marked none of them, and the rails and
-# pins keep the kit's 18 nm spacing. So the rule is taken off each net that it governs and that keeps its
-# wires, for this routing only, and put back after it; a net whose wires were cleared keeps the rule and is
-# routed with it. The router is not meant to touch the kept nets' wires: if it changed any of them, the
-# round stops, since that wire would then stand without the rule's spacing. The nets routed here may pass a
-# kept clock wire at the kit's spacing instead of the rule's double spacing.
+# Detailed routing of a database that was loaded routed. In such a session the router measures the clock
+# tree's non-default rule (CTS_NDR_0, double spacing on M1 to M3) from the shapes at those nets' pins to the
+# supply rails and marks each, and its later passes cannot clear them, while the session that routed the
+# nets marked none. So the rule is taken off each net that keeps its wires, for this routing only, and put
+# back after it; a net whose wires were cleared keeps the rule and is routed with it. If the router changed
+# a kept net's wires the round stops, since that wire would then stand without the rule's spacing. Nets
+# routed here may pass a kept clock wire at the kit's spacing rather than the rule's.
 proc route_keeping_ndr { block args } {
   set kept {}
   foreach net [$block getNets] {

@@ -350,8 +350,7 @@ set cleared [clear_wires]
 utl::info FLW 976 "[dict size $new] buffers, [dict size $::eco_touched] nets touched, $cleared wires removed"
 
 # guides for the nets without wires, then detailed routing, which keeps the wires that stand; a pin left
-# without an access point clears its cell's nets and the routing runs again, and a second such pin routes
-# every signal and clock net again from fresh guides (the first round's procedure)
+# without an access point clears its cell's nets and the routing runs again, and the round stops at the third
 proc last_unreachable_pin {} {
   set newest ""
   set time 0
@@ -373,20 +372,6 @@ proc last_unreachable_pin {} {
   }
   return $name
 }
-proc clear_all_wires { block } {
-  set cleared 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
 # a trial with ECO_TRIAL=2 stops here, before routing, having written nothing
 if { [env_var_equals ECO_TRIAL 2] } {
   eco_report "trial, before routing"
@@ -394,27 +379,20 @@ if { [env_var_equals ECO_TRIAL 2] } {
 }
 if { [dict size $new] } {
   source $::env(FASTROUTE_TCL)
-  # route_keeping_ndr and finish_routing; with every wire removed no net keeps the rule off
+  # route_keeping_ndr and finish_routing
   source [file join [file dirname [info script]] eco_route_finish.tcl]
-  set attempt 0
   set attempts 3
-  if { [env_var_equals ECO_FULL_ROUTE 1] } {
-    utl::info FLW 979 "ECO_FULL_ROUTE: [clear_all_wires $block] wires removed, every net is routed again"
-    set attempt [expr { $attempts - 1 }]
-  }
-  while { 1 } {
-    incr attempt
+  for { set attempt 1 } { 1 } { incr attempt } {
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco_skew_congestion.rpt
     if { ![catch { route_keeping_ndr $block -output_drc $::env(REPORTS_DIR)/eco_skew_route_drc.rpt -verbose 1 } message] } {
       break
     }
     set name [last_unreachable_pin]
-    if { $attempt >= $attempts || ![string match *DRT-1231* $message] || $name eq "" } {
+    if { ![string match *DRT-1231* $message] || $name eq "" } {
       error $message
     }
-    if { $attempt == $attempts - 1 } {
-      utl::warn FLW 979 "routing attempt $attempt: $message at $name; [clear_all_wires $block] wires removed, every net is routed again"
-      continue
+    if { $attempt >= $attempts } {
+      error "ECO routing: a pin of $name has no access point after $attempt routing attempts; the round stops"
     }
     set inst [$block findInst $name]
     if { $inst eq "NULL" } {

@@ -27,6 +27,10 @@ MACRO_HALO = 2.0
 PIN_PITCH = 0.192
 TAP_GAP = 8.0
 
+# sites kept beside each tile's clk pin for its clock driver: two BUFx12 wide, two rows high
+DRIVER_SITES = 32
+DRIVER_ROWS = 2
+
 TILES = 8
 TILE_MASTER = "bcu_tile"
 TABLE_MASTER = "fakeram_256x128"
@@ -215,6 +219,24 @@ def place(design, out_path):
         box = table.getBBox()
         gap = odb.dbBlockage_create(block, box.xMax(), box.yMin(), box.xMax() + int(TABLE_GAP * dbu), box.yMax())
         gap.setSoft()
+
+    # the tile's clock driver goes on sites west of its clk pin, just outside the halo and the row's end cap;
+    # the box is kept free by a hard blockage and recorded on the tile for post_cts.tcl, which removes it
+    # when placing the driver
+    core = block.getCoreArea()
+    row = block.getRows()[0].getSite()
+    for tile in macros["tiles"]:
+        pin = tile.findITerm("clk").getBBox()
+        pin_y = (pin.yMin() + pin.yMax()) // 2
+        right = tile.getBBox().xMin() - int(MACRO_HALO * dbu)
+        right = core.xMin() + (right - core.xMin()) // row.getWidth() * row.getWidth()
+        left = right - DRIVER_SITES * row.getWidth()
+        bottom = core.yMin() + (pin_y - core.yMin()) // row.getHeight() * row.getHeight()
+        top = bottom + DRIVER_ROWS * row.getHeight()
+        odb.dbBlockage_create(block, left, bottom, right, top)
+        for name, value in (("clock_driver_x0", left), ("clock_driver_y0", bottom),
+                            ("clock_driver_x1", right), ("clock_driver_y1", top)):
+            odb.dbIntProperty_create(tile, name, value)
 
     # pins: stream input, clock and reset at mid-height on the west edge, the TAP south of them, stream output
     # and scan out at mid-height on the east edge

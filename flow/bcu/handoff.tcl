@@ -40,5 +40,10 @@ if { $design eq "bcu" } {
     write_verilog $out/bcu.v
     write_abstract_lef -bloat_occupied_layers $out/bcu.lef
   }
+
+  # the edge that chip integration is asked for at this corner
+  set_input_transition [dict get $::env(HANDOFF_CLOCK_SLEWS) $corner] [get_ports clk]
   write_timing_model -library_name bcu_$name $out/bcu_$name.lib
+  source $::env(BCU_ROOT)/flow/view_slacks.tcl
+  write_view_slacks $out/bcu_$name.lib.slacks $::env(VIEW_EARLY_DERATE) $::env(VIEW_LATE_DERATE)
 }

@@ -50,10 +50,59 @@ proc nearest_net { pin nets } {
 }
 
 source $::env(TOP_FLOW)/views.tcl
-source $::env(TOP_FLOW)/clock_balance.tcl
+source $::env(TOP_FLOW)/clock_tree.tcl
 
 set block [ord::get_db_block]
+set clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+
+source $::env(BCU_ROOT)/flow/clock_root.tcl
+place_clock_root $::env(CTS_BUF_LIST)
 set clock_net [[$block findBTerm clk] getNet]
+
+# tile clock drivers, on the sites that the floorplan kept free beside each tile's clk pin
+set drivers 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "bcu_tile" } {
+    continue
+  }
+  set box {}
+  foreach corner {x0 y0 x1 y1} {
+    set property [odb::dbIntProperty_find $inst clock_driver_$corner]
+    if { $property eq "NULL" } {
+      utl::error FLW 958 "[$inst getName] has no site kept for its clock driver"
+    }
+    lappend box [$property getValue]
+  }
+  foreach blockage [$block getBlockages] {
+    set kept [$blockage getBBox]
+    if { [list [$kept xMin] [$kept yMin] [$kept xMax] [$kept yMax]] eq $box } {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set name tile_clock_driver_[incr drivers]
+  set driver [odb::dbInst_create $block $clock_buffer $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $pin disconnect
+  $pin connect $output
+  [$driver findITerm A] connect $net
+  [$driver findITerm Y] connect $output
+  # the west end of the kept sites, since the row's end cap stands at the east end
+  $driver setLocation [lindex $box 0] [lindex $box 1]
+  $driver setPlacementStatus PLACED
+}
+utl::info FLW 959 "$drivers tile clock drivers placed"
+
+# the tree's own pins over the slew target at the slow corner are split before balancing, so that balancing
+# sees the delay that the split adds; the target leaves 15 ps of the constraints' 75 ps for routing
+mend_tree_slew 60.0 clksplit_ placement
+
+set ::balance_parasitics placement
+set ::balance_prefix clkdelay_
+source $::env(TOP_FLOW)/clock_balance.tcl
+
 set leaves [register_leaves $clock_net]
 
 # SRAM clock pins onto the leaf whose driver is nearest
@@ -63,14 +112,11 @@ foreach pin $::sram_clock_pins {
   utl::info FLW 951 "[[$pin getInst] getName] clocked from [$leaf getName]"
 }
 
-# registers, SRAMs and clock gates left far from their driver: the tree builder and the delay buffers
-# above leave a few on upper nets of the tree, up to 170 um away (a table's read clock gate read 141 ps of
-# slew at SS after the tree, and a collar register 79 ps at SS on the routed top of the first pass, where
-# sign-off holds clock pins to 60 ps at TT). Each sink whose slew at the slow corner exceeds
-# clock_sink_slew is mended where it stands in the tree: a register or an SRAM moves to the leaf whose
-# driver is nearest; a clock gate, whose branch below would then arrive a whole tree level late (272 ps of
-# skew in a trial), gets a buffer of its own halfway along its wire. Distance alone is no reason: the tree
-# builder delays gated branches on purpose, and moving those cost 2,000 hold buffers in a trial.
+# Registers, SRAMs and clock gates left far from their driver over the sink target at the slow corner are
+# mended where they stand in the tree. A register or an SRAM moves to the leaf whose driver is nearest. A
+# clock gate gets a buffer halfway along its wire, since on another leaf its branch would arrive a whole
+# tree level late, and distance alone is no reason to move one, because the tree builder delays gated
+# branches on purpose.
 set clock_sink_slew 60.0
 estimate_parasitics -placement
 proc distance { pin net } {
@@ -98,23 +144,10 @@ foreach sta_pin [get_pins -hierarchical *] {
   }
   set net [$pin getNet]
   if { [string match ICG* $master] } {
-    set box [$pin getBBox]
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set mid_x [expr { ([$box xMin] + [$box xMax]) / 4 + $x / 2 }]
-    set mid_y [expr { ([$box yMin] + [$box yMax]) / 4 + $y / 2 }]
     incr mended
-    set name clkmend_$mended
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $pin disconnect
-    $pin connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $mid_x $mid_y
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 952 [format "%s at %.1f ps: %s halfway along its %.1f um from %s" [get_full_name $sta_pin] $slew \
-      $name [expr { [distance $pin $net] / 1000.0 }] [$net getName]]
+    utl::info FLW 952 [format "%s at %.1f ps: clkmend_%d halfway along its %.1f um from %s" [get_full_name $sta_pin] \
+      $slew $mended [expr { [distance $pin $net] / 1000.0 }] [$net getName]]
+    split_wire $pin clkmend_$mended
     continue
   }
   set leaf [nearest_net $pin $leaves]

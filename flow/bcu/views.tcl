@@ -56,16 +56,16 @@ proc tile_clock_tree { view {slew ""} } {
   utl::info FLW 956 [format "tile registers %.1f to %.1f ps after the clock pin at %s, %.1f ps slew, %d registers" \
     $first $last $corner $slew $registers]
 
-  # the view's latest tree path, without the derate
+  # the view's latest tree path, late-derated as the session's
   set file [open $view]
   set text [read $file]
   close $file
   if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> path] } {
     error "$view has no max_clock_tree_path on its clock pin"
   }
-  if { abs($last / 1.05 - $path) > 20.0 } {
+  if { abs($last - $path) > 20.0 } {
     utl::warn FLW 957 [format "%s gives the tile's clock tree %.1f ps, its netlist and SPEF %.1f ps: write the views again" \
-      [file tail $view] $path [expr { $last / 1.05 }]]
+      [file tail $view] $path $last]
   }
   return [dict create min $first max $last slew $slew]
 }

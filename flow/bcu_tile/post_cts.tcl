@@ -1,3 +1,6 @@
+source $::env(BCU_ROOT)/flow/clock_root.tcl
+place_clock_root BUFx12_ASAP7_75t_L
+
 # port budgets move to the mean arrival of the built tree
 set ::clock_tree_built 1
 source $::env(TILE_SDC)

@@ -33,39 +33,5 @@ set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports clk]
 set view $::env(VIEW_DIR)/bcu_tile_$::env(VIEW_CORNER).lib
 write_timing_model -library_name bcu_tile_$::env(VIEW_CORNER) $view
 
-# write_timing_model ignores set_timing_derate, so each input's worst slack is taken without and with the
-# constraints' derates and the check values are raised by the difference (scripts/view_derate.py)
-set_input_delay 0 -clock clk [all_inputs -no_clocks]
-proc input_slacks {} {
-  set slacks {}
-  foreach port [all_inputs -no_clocks] {
-    # ports held by case analysis have no checks in the view
-    if { [sta::pin_sim_logic_value [sta::get_port_pin $port]] ne "X" } {
-      continue
-    }
-    foreach {check property} {setup slack_max hold slack_min} {
-      foreach edge {rise fall} {
-        lappend slacks [list [get_full_name $port] $check $edge [get_property $port ${property}_$edge]]
-      }
-    }
-  }
-  return $slacks
-}
-set plain [input_slacks]
-set_timing_derate -early $::env(VIEW_EARLY_DERATE)
-set_timing_derate -late $::env(VIEW_LATE_DERATE)
-set derated [input_slacks]
-
-set slacks [open $view.slacks w]
-foreach before $plain after $derated {
-  lassign $before pin check edge plain_slack
-  set derated_slack [lindex $after 3]
-  # an unconstrained edge reads as infinite slack
-  if { ![string is double -strict $plain_slack] || ![string is double -strict $derated_slack]
-       || abs($plain_slack) > 1e20 || abs($derated_slack) > 1e20 } {
-    puts $slacks "$pin $check $edge none none"
-  } else {
-    puts $slacks [format "%s %s %s %.4f %.4f" $pin $check $edge $plain_slack $derated_slack]
-  }
-}
-close $slacks
+source $::env(VIEW_SLACKS_SCRIPT)
+write_view_slacks $view.slacks $::env(VIEW_EARLY_DERATE) $::env(VIEW_LATE_DERATE)
