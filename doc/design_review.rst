@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it, and only faults shown by
-a failing case were kept. The specification has been corrected for every finding below. Runs named ``test=...`` are runs of the top-level testbench unless the tile's is named.
+a failing case were kept. The specification has been corrected for every finding below, except where the fix says otherwise. Runs named ``test=...`` are runs of the top-level testbench unless the tile's is named.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,8 @@ a failing case were kept. The specification has been corrected for every finding
        at clkbuf_regs_0_clk/A), over the new 75 ps limit, against 56.6 ps behind the BUFx12.
      - high
      - clk keeps BUFx4_ASAP7_75t_R in both levels' constraints, and the hand-over edge is set only in the
-       sessions that write the views. The tile's tree is rooted beside its clk pin, so that the wire from the
-       pin meets 75 ps at SS behind BUFx4_ASAP7_75t_R.
+       sessions that write the views. Each level's tree is rooted at a BUFx12 (clock_root) beside its clk pin,
+       so that the wire from the pin meets 75 ps at SS behind BUFx4_ASAP7_75t_R.
      - signoff run --early on both levels (fails on the current SDC), clock-slew on the tile, to be run
    * - R13
      - mend_tree_slew takes a buffer input only where get_property is_clock is true, and OpenROAD sets that on
@@ -115,8 +115,8 @@ a failing case were kept. The specification has been corrected for every finding
        splits a wire. That tree has 108 buffer inputs over 65 ps on the global route at SS and 28 over 75 ps
        extracted (clkbuf_leaf_286_clk_regs/A at 153.6 and 122.0 ps).
      - high
-     - The pins are found by the clocks that reach them, as scripts/clock_slew.tcl does, or by the walk of the
-       tree that clock_balance.tcl makes, and the step stops with an error when it finds no buffer input.
+     - The pins are found by the clocks that reach them, as scripts/clock_slew.tcl does, and the step stops
+       with an error (FLW-0964) when it finds no buffer of the tree.
      - FLW-0960 in the logs of CTS and global routing, clock-slew on the rebuilt top, to be run
    * - R14
      - The 75 ps limit at SS rests on one pin's ratio of SS to TT slew (1.30). On the signed-off top the
@@ -124,8 +124,9 @@ a failing case were kept. The specification has been corrected for every finding
        55.6 ps at SS) has a ratio of 1.15, the lowest of the 8,268 register clock pins. At that ratio a pin at
        75 ps at SS reads 65 ps at TT, over sign-off's 60 ps.
      - medium
-     - The limit is derived from the lowest ratio (60 ps times 1.15 is 69 ps, less the 3 ps kept for
-       extraction, so 66 ps), or clock-slew also holds register clock pins to 60 ps at TT.
+     - The specification no longer derives 75 ps from sign-off's 60 ps at TT. The limit is 9% of the period
+       for every pin of the trees, and register, SRAM and clock-gate clock pins are mended in the flow from
+       60 ps at SS, with sign-off's check at TT on top.
      - sign-off's clocks check at TT, clock-slew at TT, to be run
    * - R15
      - Balancing adds whole 24 ps stages by rounding, so a tile lands up to 12 ps either side of the target.
@@ -134,17 +135,17 @@ a failing case were kept. The specification has been corrected for every finding
        take 18 of the 20 ps left beside the tiles' 80 ps, and the top's own registers already span 71.3 ps
        (544.1 to 615.5 ps). A tile that used its 80 ps would put the flat skew near 123 ps.
      - medium
-     - The last stage ahead of each tile's driver is a delay cell of about half a step, and the specification
-       shares out the 100 ps by the measured spreads (the top's registers, the rounding, and a tile tree of
-       at most 25 ps against 21.1 ps now) in place of 80 and 20.
+     - Not changed yet. The half-step cell ahead of each tile's driver and a new share of the 100 ps are
+       made if the rebuilt top's flat skew shows the need.
      - make checks (flat timing, flat skew) on the rebuilt top, to be run
    * - R16
      - The specification says chip integration is asked for the BUFx12 edge at bcu's clk pin, and bcu's views
        are written at 26, 19 and 15 ps. doc/integration.rst still times every input as driven by
        BUFx4_ASAP7_75t_R, which gives 47 ps at SS and 21 ps at FF into bcu's 10.5 fF clk pin.
      - low
-     - doc/integration.rst asks for a driver that gives at most 26, 19 and 15 ps at bcu's clk pin at SS, TT
-       and FF.
+     - bcu's tree is rooted at clock_root beside its clk pin, so BUFx4_ASAP7_75t_R gives 21, 14 and 10 ps
+       there, and the views are written at those slews. doc/integration.rst asks for an edge at least that
+       sharp.
      - view-check on bcu's hand-off Liberty, to be run
 
 The arithmetic (64-bit sums for up to 256 slots, the ModDown constants and the error below N), the bank

@@ -426,15 +426,14 @@ delays, so that each arc holds the block alone. Paths inside a block do not appe
 with these views leaves them out. The kit's extraction rules hold a single RC set, so the three SPEF files
 of a level carry the same parasitics.
 
-Each Liberty pin constraint is one value, characterised at an ideal clock edge on the block's clock pin and
-without the constraints' 5% on-chip variation derates, which write_timing_model does not apply. A block
-whose clock pin sees a slow edge, timed on its Liberty, so reads hold at its inputs more leniently than its
-netlist and SPEF give: at the top of release 1.0, tile 2's clock pin saw 154.5 ps of slew at FF and its
-view's hold value at west_const[2] was 19 to 20 ps under the flat path's (runs/closure.rst). The top's ECO
-judges the paths into its tiles on the flat analysis instead; the top's own Liberty has the same property
-at its inputs, so hold at the chip level is best judged with bcu's netlist and SPEF, or with a margin at
-bcu's inputs for the clock slew that bcu's clock pin will see and for the derates (the case above needed
-about 20 ps at 154.5 ps of slew).
+Each Liberty pin constraint is one value, characterised at the clock slew that the block's clk pin is
+handed over and with the constraints' 5% derates put into it (specification, Clock hand-over). bcu's views
+assume at most 21, 14 and 10 ps of slew at its clk pin at SS, TT and FF, which BUFx4_ASAP7_75t_R gives into
+the pin's one buffer input. The chip's clock must reach the pin with an edge at least that sharp; a slower
+edge moves the capture inside bcu later than its views say, and its hold values read leniently. The
+project's view comparison checks every input pin's setup and hold value against bcu's netlist and SPEF at
+that edge. Until it has passed on the released database (signoff/pending), hold at bcu's inputs is best
+judged with bcu's netlist and SPEF.
 
 The committed constraints take their port budgets from the clock arrival at the registers through a
 procedure of the sign-off installation. The handed-over SDC has them resolved at SS, and every port delay

@@ -33,7 +33,8 @@ proc mend_tree_slew { limit prefix parasitics } {
         continue
       }
       incr buffers
-      if { [get_property $sta_pin slew_max] > $limit } {
+      # a buffer on the port's net has no driver cell to split from
+      if { [get_property $sta_pin slew_max] > $limit && [[$pin getNet] getFirstOutput] ne "NULL" } {
         lappend over $pin
       }
     }
@@ -44,6 +45,7 @@ proc mend_tree_slew { limit prefix parasitics } {
       break
     }
     foreach pin $over {
+      utl::info FLW 965 [format "%s at %.1f ps" [$pin getName] [get_property [sta::find_pin [$pin getName]] slew_max]]
       split_wire $pin $prefix[incr split]
     }
   }

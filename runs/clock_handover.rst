@@ -1,0 +1,117 @@
+=========================================
+Clock hand-over and views, release 1.1
+=========================================
+
+Release 1.0 met flat hold at FF only through an ECO round that judged the paths into the tiles on the flat
+analysis, because the tile's views read hold up to about 20 ps more leniently than its netlist and SPEF
+(closure.rst, Flat hold at FF). Three causes lay in the flow: tile 2's clock pin saw 154.5 ps of slew at FF
+behind a balancing buffer about 50 um away, the views were written at an ideal clock edge, and
+write_timing_model leaves out the 5% derates. The fixes below go into the main flow, and the specification
+(Clock hand-over) gives the numbers.
+
+Clock slew on the release 1.0 database
+======================================
+
+Both levels' constraints now limit clock-path slew to 75 ps. ``scripts/clock_slew.py`` (make clock-slew),
+run on sign-off's outputs of the clean-checkout top with the flat round (flow e998a28) and with the
+constraints of this change, reads every pin that a clock reaches at SS, TT and FF in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst at SS
+     - worst at TT
+     - worst at FF
+     - pins over 75 ps (SS, TT, FF)
+   * - bcu_tile, clk driven by BUFx12 (trial)
+     - 55.2 ps, clkbuf_0_clk/A
+     - 52.1 ps
+     - 51.7 ps
+     - 0, 0, 0
+   * - bcu, tile views
+     - 169.1 ps, tile[2].u_tile/clk
+     - 159.0 ps
+     - 154.8 ps
+     - 32, 28, 26
+
+No register clock pin was over the limit at the top. Every miss was a tree buffer's input or a tile's clock
+pin (tile 0 144.3 ps, tiles 5 and 4 98.3 and 92.7 ps; the other tiles 23 to 27 ps). Wire sets most of it,
+since the figures hardly change between corners. The flat analysis read 211.5 ps at SS at tile 2's first
+internal buffer (clkbuf_0_clk/A). Driven by BUFx4_ASAP7_75t_R, the port environment of sign-off's
+constraints, the tile alone read 81.2 ps at the same pin (review R12), so each level's tree now starts at
+a clock_root buffer beside its clk pin.
+
+Tile clock drivers, trial on the release 1.0 placement
+======================================================
+
+The new clock step (clock_root, a BUFx12 driver on kept sites beside each tile's clk pin, balancing ahead
+of the drivers) was run as the CTS stage on the release 1.0 placement (flow of commit c4ddc33 before its
+last changes, 4 threads, scratch build). From its log and the flow's placement estimate at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 CTS stage
+     - with the drivers
+   * - slew at the tiles' clock pins (tile_clock_tree)
+     - 94.7 ps
+     - 24.4 ps
+   * - clock arrival before balancing
+     - 206.4 to 686.8 ps
+     - 166.0 to 635.3 ps
+   * - balancing target
+     - 686.8 ps
+     - 635.3 ps
+   * - delay buffers added by balancing
+     - 176
+     - 193
+   * - hold buffers of the stage's repair
+     - 2,250
+     - 1,303, RSZ-0064 on a scan input of u_config (-19.0 ps against the 20 ps margin)
+
+The tiles' pins then read 403.6 to 417.5 ps of arrival and 23.8 to 25.1 ps of slew.
+
+Shorter top tree
+================
+
+The tree's latency at SS is set by the balancing target, the latest sink before balancing. Two trials on
+the same placement:
+
+* clock_tree_synthesis -no_insertion_delay, so that the tree builder does not delay the register tree to
+  the tiles' insertion: arrival before balancing 404.6 to 745.4 ps, target 745.4 ps (the latest tile), 879
+  delay buffers. The tree got longer, and the trial was stopped.
+* Late gated branches hung higher in the tree (clock_balance.tcl, FLW-0962): six of the scaler's clock
+  gates moved up one level, each 31 to 37 ps after the latest tile. The target stayed at 635.3 ps, set by a
+  register of table 7's collar in the die's far corner (u_tables.table_bank[7].u_sram.u_collar), whose
+  leaf buffer is fed over about 117 um from its parent (138.8 ps at clkbuf_leaf_289_clk_regs/A at SS). The
+  tree-slew split that should have caught that wire found no pin in this trial (review R13); it now finds
+  the tree's buffers by the clocks that reach them.
+
+Views
+=====
+
+scripts/view_derate.py puts the derates into write_timing_model's check values. On the release 1.0 tile
+(final.odb), the fast view written at 15 ps of clock slew had 644 check values raised by up to 11.8 ps.
+For tile input west_const[6], the pin on the path that failed flat hold into tile 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fast view, west_const[6]
+     - hold, data rise
+     - hold, data fall
+   * - release 1.0 (ideal clock edge, no derates)
+     - 72.9 ps
+     - 74.3 ps
+   * - write_timing_model at 15 ps
+     - 74.6 ps
+     - 76.0 ps
+   * - with the derates
+     - 83.1 ps
+     - 84.8 ps
+
+The 8.4 ps added on the rising edge is 5% of the capture clock latency inside the tile (123.95 ps) plus 5%
+of its input data path (44.89 ps), which the design review recomputed (case 4). bcu's own fast view, written
+the same way from the release 1.0 top's database, had 600 values raised by up to 26.3 ps.
