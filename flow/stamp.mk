@@ -5,7 +5,9 @@
 .PHONY: FORCE
 FORCE:
 
+# each make writes its new stamp to a file of its own, because make signoff runs several makes that read the
+# same stamps at once, and a shared file could be compared half written and taken for a change
 %.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(STAMP_FILES)) && echo '$(STAMP_TEXT)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+	@new=$@.$$$$; { sha256sum $(sort $(STAMP_FILES)) && echo '$(STAMP_TEXT)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $(notdir $@)"; fi
