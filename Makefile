@@ -14,6 +14,7 @@ include flow/stamp.mk
 -include flow/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/view_check.mk
 
 .PHONY: help test model-test cases function-tile function-top early-tile early-top floorplan-check ci
 

@@ -250,7 +250,7 @@ proc delay_pin { pin master name } {
 
 # buffers ahead of each net for what its ancestors have not already added, and ahead of each tile
 # for what its net has not
-set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set master [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
 set added [dict create $root 0.0]
 set buffers 0
 foreach net $order {

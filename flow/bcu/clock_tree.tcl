@@ -4,7 +4,7 @@ proc split_wire { pin name } {
   set block [$net getBlock]
   set box [$pin getBBox]
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BUFFER)] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   $pin disconnect

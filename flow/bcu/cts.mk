@@ -1,7 +1,8 @@
 # clock tree and timing repair
 
 # one drive strength for the whole tree, so that the tiles' pins and the registers see the same stages
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = $(CLOCK_BUFFER)
 # a buffer every 60 um of the tree's wire, so that the routed tree meets the constraints' 75 ps of
 # clock-path slew at SS
 export CTS_BUF_DISTANCE = 60

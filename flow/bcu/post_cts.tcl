@@ -53,10 +53,10 @@ source $::env(TOP_FLOW)/views.tcl
 source $::env(TOP_FLOW)/clock_tree.tcl
 
 set block [ord::get_db_block]
-set clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set clock_buffer [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
 
 source $::env(BCU_ROOT)/flow/clock_root.tcl
-place_clock_root $::env(CTS_BUF_LIST)
+place_clock_root $::env(CLOCK_BUFFER)
 set clock_net [[$block findBTerm clk] getNet]
 
 # tile clock drivers, on the sites that the floorplan kept free beside each tile's clk pin
