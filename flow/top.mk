@@ -40,9 +40,8 @@ $(TOP_STAMPS)/synth.sum: STAMP_FILES = $(TOP_RTL) $(addprefix $(TOP_CONFIG)/,con
 	$(TOP_VIEWS)
 $(TOP_STAMPS)/synth.sum: STAMP_TEXT = $(TOP_DONT_USE)
 
-$(TOP_STAMPS)/synth.sum: | $(TOP_VIEWS)
-
-$(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum
+# the views come first, so that the stamp reads them built
+$(TOP_BUILD)/synth.v: $(TOP_VIEWS) $(TOP_STAMPS)/synth.sum
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
