@@ -557,7 +557,10 @@ The Liberty views are written one corner a session. write_timing_model times the
 constraints' derates, so each input pin's setup and hold check value is raised by the difference that the
 5% derates make to that pin's worst slack, found by timing the same session with and without them (input
 delay 0 at every input). Clock uncertainty cancels in that difference, and there is no common clock path
-inside the block to credit. The minimum and maximum clock-tree path values are scaled by the early and late
+inside the block to credit. A view's setup value is one number with no index on the data pin's slew, so each
+view limits its data inputs to 75 ps (max_transition), which the level that uses it must meet, and its setup
+values are characterised at that slew; hold values are characterised with an ideal data edge, where hold is
+hardest. The minimum and maximum clock-tree path values are scaled by the early and late
 derates. The top's timer derates the views' delay arcs itself, so those are left as written. A check of the
 project's own compares every input pin's setup and hold check in each view with the flat analysis of the
 netlists and extracted parasitics at SS and FF, and fails where a view reads more leniently.

@@ -7,7 +7,7 @@ HANDOFF_THREADS ?= 4
 # scripts/view_derate.py puts into the views' check values
 HANDOFF_CLOCK_SLEWS := SS 21 TT 14 FF 10
 HANDOFF_RUN = $(TOP_SCRIPT_ENV) HANDOFF_CLOCK_SLEWS='$(HANDOFF_CLOCK_SLEWS)' VIEW_EARLY_DERATE=$(VIEW_EARLY_DERATE) \
-	VIEW_LATE_DERATE=$(VIEW_LATE_DERATE) openroad -threads $(HANDOFF_THREADS) -no_init -exit $(TOP_CONFIG)/handoff.tcl
+	VIEW_LATE_DERATE=$(VIEW_LATE_DERATE) VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) openroad -threads $(HANDOFF_THREADS) -no_init -exit $(TOP_CONFIG)/handoff.tcl
 
 .PHONY: all handoff handoff-tile handoff-top
 all: handoff
@@ -44,7 +44,7 @@ $(HANDOFF)/bcu/bcu.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.gds $(TOP_VIEWS) $
 	$(call handoff_sessions,bcu,$(TOP_BUILD)/eco.odb,func mbist shift)
 	for name in slow typ fast; do \
 	  $(or $(PYTHON),python3) scripts/view_derate.py --view $(@D)/bcu_$$name.lib --slacks $(@D)/bcu_$$name.lib.slacks \
-	    --early $(VIEW_EARLY_DERATE) --late $(VIEW_LATE_DERATE) || exit 1; \
+	    --early $(VIEW_EARLY_DERATE) --late $(VIEW_LATE_DERATE) --input-slew $(VIEW_INPUT_SLEW) || exit 1; \
 	done
 	cp $(TOP_BUILD)/eco.gds $(@D)/bcu.gds
 	cp $(IR_BUILD)/top/virus.saif $(@D)/bcu_virus.saif

@@ -128,6 +128,8 @@ VIEW_CORNERS := slow:WC:18 typ:TC:13 fast:BC:11
 # the constraints' derates, early and late
 VIEW_EARLY_DERATE := 0.95
 VIEW_LATE_DERATE := 1.05
+# slew limit in ps that a view puts on its data inputs, at which setup is characterised
+VIEW_INPUT_SLEW := 75
 
 TILE_VIEWS_RECIPE = \
 	rm -rf $(@D) && mkdir -p $(@D) && \
@@ -136,10 +138,12 @@ TILE_VIEWS_RECIPE = \
 	  VIEW_LIBS="$$($(TILE_ORFS) print-$${libs}_NLDM_LIB_FILES 2>/dev/null | sed -n "s/^$${libs}_NLDM_LIB_FILES: //p")" \
 	  TILE_DB=$< VIEW_SDC=$(TILE_CONFIG)/views.sdc VIEW_CORNER=$$name VIEW_DIR=$(@D) VIEW_STAGE=$(1) \
 	  VIEW_CLOCK_SLEW=$$slew VIEW_EARLY_DERATE=$(VIEW_EARLY_DERATE) VIEW_LATE_DERATE=$(VIEW_LATE_DERATE) \
+	  VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) \
 	  VIEW_SLACKS_SCRIPT=flow/view_slacks.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -threads 4 -no_init -exit $(TILE_CONFIG)/views.tcl > $(@D)/$$name.log 2>&1 || exit 1; \
 	  $(or $(PYTHON),python3) scripts/view_derate.py --view $(@D)/bcu_tile_$$name.lib \
 	    --slacks $(@D)/bcu_tile_$$name.lib.slacks --early $(VIEW_EARLY_DERATE) --late $(VIEW_LATE_DERATE) \
+	    --input-slew $(VIEW_INPUT_SLEW) \
 	    >> $(@D)/$$name.log 2>&1 || exit 1; \
 	done && \
 	cp $(TILE_CONFIG)/views.sdc $(@D)/bcu_tile.sdc && \
@@ -147,7 +151,7 @@ TILE_VIEWS_RECIPE = \
 
 $(TILE_STAMPS)/views.sum: STAMP_FILES = $(TILE_CONFIG)/views.tcl $(TILE_CONFIG)/views.sdc flow/view_slacks.tcl \
 	scripts/view_derate.py
-$(TILE_STAMPS)/views.sum: STAMP_TEXT = $(VIEW_CORNERS) $(VIEW_EARLY_DERATE) $(VIEW_LATE_DERATE)
+$(TILE_STAMPS)/views.sum: STAMP_TEXT = $(VIEW_CORNERS) $(VIEW_EARLY_DERATE) $(VIEW_LATE_DERATE) $(VIEW_INPUT_SLEW)
 
 $(TILE_VIEW_DIR)/bcu_tile.lef: $(TILE_BUILD)/final.odb $(TILE_STAMPS)/views.sum
 	$(call TILE_VIEWS_RECIPE,final)

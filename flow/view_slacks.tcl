@@ -1,6 +1,6 @@
 # Worst slack of every data input, by check and data edge, without and with the constraints' derates, for
-# scripts/view_derate.py: write_timing_model ignores set_timing_derate, so the view's check values are raised
-# by the difference. Every input gets input delay 0 against each clock; a port's slack then comes from the
+# scripts/view_derate.py: write_timing_model ignores set_timing_derate and times the inputs with an ideal
+# edge, so the view's check values are raised by the difference. Every input gets input delay 0 against each clock; a port's slack then comes from the
 # clock whose registers it reaches, since the clocks are not timed against each other.
 proc input_slacks {} {
   set slacks {}
@@ -18,7 +18,9 @@ proc input_slacks {} {
   return $slacks
 }
 
-proc write_view_slacks { path early late } {
+# Hold is taken with an ideal edge at the inputs, where it is hardest, and setup with input_slew at every
+# input, the limit that the view puts on its inputs, since the view's one setup value has no slew index.
+proc write_view_slacks { path early late input_slew } {
   set first 1
   foreach clock [all_clocks] {
     if { $first } {
@@ -32,11 +34,17 @@ proc write_view_slacks { path early late } {
   set_timing_derate -early $early
   set_timing_derate -late $late
   set derated [input_slacks]
+  set_input_transition $input_slew [all_inputs -no_clocks]
+  set slow_inputs [input_slacks]
 
   set slacks [open $path w]
-  foreach before $plain after $derated {
+  foreach before $plain after $derated slow $slow_inputs {
     lassign $before pin check edge plain_slack
-    set derated_slack [lindex $after 3]
+    if { $check eq "setup" } {
+      set derated_slack [lindex $slow 3]
+    } else {
+      set derated_slack [lindex $after 3]
+    }
     # an unconstrained edge reads as infinite slack
     if { ![string is double -strict $plain_slack] || ![string is double -strict $derated_slack]
          || abs($plain_slack) > 1e20 || abs($derated_slack) > 1e20 } {

@@ -115,3 +115,47 @@ For tile input west_const[6], the pin on the path that failed flat hold into til
 The 8.4 ps added on the rising edge is 5% of the capture clock latency inside the tile (123.95 ps) plus 5%
 of its input data path (44.89 ps), which the design review recomputed (case 4). bcu's own fast view, written
 the same way from the release 1.0 top's database, had 600 values raised by up to 26.3 ps.
+
+View check on the release 1.0 views
+===================================
+
+``scripts/view_check.py`` (make view-check) compares, in func mode at SS and FF, every tile input pin's
+slack with the tile's view at the top against its flat slack (the least vertex slack of the pin's loads
+inside the tile), and every input check of bcu's hand-off Liberty against the flat requirement at bcu's
+clock edge. On the release 1.0 databases with their views (tile views, sign-off outputs and hand-off of the
+clean-checkout top with the flat round, flow e998a28) it fails, as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pins, func
+     - lenient pins (pin edges)
+     - worst
+     - pin
+   * - SS setup
+     - 1,286 (2,527 of 2,576)
+     - 113.4 ps
+     - tile[7] cfg_data[24], view 207.9 ps, flat 94.5 ps
+   * - SS hold
+     - 828 (1,522)
+     - 38.7 ps
+     - tile[2] west_const[8]
+   * - FF setup
+     - 1,288 (2,576)
+     - 80.5 ps
+     - tile[7] cfg_data[24]
+   * - FF hold
+     - 751 (1,468)
+     - 19.8 ps
+     - tile[2] west_const[8], view 29.7 ps, flat 9.9 ps
+
+Every one of the 1,200 input check edges of bcu's release 1.0 Liberty read more leniently than the flat
+requirement, by up to 69.6 ps of hold at SS (scan_in[4]) and 44.5 ps outside the scan inputs (in_data[17]).
+The hold gaps are the block's own clock delay with the derates, which the new views carry. The setup gaps
+have a second cause that the new views do not yet remove: a view's setup value is one number,
+characterised with an ideal edge at the data pin, while the long configuration wires into the tiles reach
+280 ps of slew at the pins and slow the tile's input hold buffer (HB4xp67, 114.5 ps). The fix is a slew
+limit on each view input (max_transition in the view, which the top's repair then meets) with the setup
+value characterised at that slew, 75 ps. On the rebuilt tile's fast view it raised setup values by up to
+37.7 ps (west_first) and put the limit on 161 inputs. It came after the top's rebuild below had started
+from the views without it, so that rebuild is a trial of the clock flow and not the release database.

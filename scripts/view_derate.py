@@ -1,8 +1,10 @@
 """Put the constraints' derates into a timing view that write_timing_model wrote without them.
 
-The check values of each input pin are raised by the difference that the derates make to the pin's worst
-slack (a slacks file of 'pin check edge plain derated' lines in ps, check 'setup' or 'hold', edge 'rise' or
-'fall', written by the view's session with input delay 0 on every data input). The clock pin's minimum and
+The check values of each input pin are raised by the difference between the pin's worst slack as
+write_timing_model took it and as the constraints time it (a slacks file of 'pin check edge plain derated'
+lines in ps, check 'setup' or 'hold', edge 'rise' or 'fall', written by the view's session with input delay 0
+on every data input; setup is taken at the input slew limit). Every input pin with a check gets that limit as
+its max_transition. The clock pin's minimum and
 maximum clock-tree path values are scaled by the early and late derates. Delay arcs are left alone, since
 the top's timer derates them itself.
 
@@ -46,16 +48,27 @@ def read_slacks(path):
     return shifts
 
 
-def derate_view(text, shifts, early, late):
+def derate_view(text, shifts, early, late, input_slew):
     lines = text.splitlines(keepends=True)
     pin = timing_type = edge = None
     used = set()
-    changed = {"checks": 0, "tree": 0}
+    changed = {"checks": 0, "tree": 0, "limits": 0}
+    checked = {key[0] for key in shifts}
     for index, line in enumerate(lines):
         match = re.match(r'\s*pin\("?([^")]+)"?\)\s*\{', line)
         if match:
             pin, timing_type, edge = match.group(1), None, None
             continue
+        if re.match(r'\s*bus\(', line):
+            pin = timing_type = edge = None
+            continue
+        match = re.match(r"(\s*)direction\s*:\s*input\s*;", line)
+        if match and pin in checked:
+            lines[index] = line + f"{match.group(1)}max_transition : {input_slew:.5f};\n"
+            changed["limits"] += 1
+            continue
+        if re.match(r"\s*max_transition\s*:", line) and pin in checked:
+            raise CannotRun(f"input {pin} has a max_transition of its own")
         match = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
         if match:
             timing_type = match.group(1)
@@ -88,6 +101,8 @@ def derate_view(text, shifts, early, late):
         raise CannotRun(f"{len(missing)} slacks for checks that the view lacks, first {missing[0]}")
     if not changed["tree"]:
         raise CannotRun("the view has no clock-tree path")
+    if changed["limits"] != len(checked):
+        raise CannotRun(f"{len(checked)} inputs with slacks, {changed['limits']} input pins found in the view")
     return "".join(lines), changed
 
 
@@ -97,20 +112,23 @@ def main():
     parser.add_argument("--slacks", required=True, type=Path)
     parser.add_argument("--early", type=float, required=True)
     parser.add_argument("--late", type=float, required=True)
+    parser.add_argument("--input-slew", type=float, required=True, help="slew limit of the inputs, ps")
     args = parser.parse_args()
     try:
         if not args.view.is_file():
             raise CannotRun(f"no view at {args.view}")
         if not args.slacks.is_file():
             raise CannotRun(f"no slacks at {args.slacks}")
-        text, changed = derate_view(args.view.read_text(), read_slacks(args.slacks), args.early, args.late)
+        text, changed = derate_view(args.view.read_text(), read_slacks(args.slacks), args.early, args.late,
+                                    args.input_slew)
     except CannotRun as error:
         print(f"view_derate: {error}", file=sys.stderr)
         return 2
     args.view.write_text(text)
     shifts = read_slacks(args.slacks)
     print(f"view_derate: {args.view.name}: {changed['checks']} check values raised by up to "
-          f"{max(shifts.values()):.1f} ps, {changed['tree']} clock-tree path values scaled")
+          f"{max(shifts.values()):.1f} ps, {changed['tree']} clock-tree path values scaled, "
+          f"{changed['limits']} inputs limited to {args.input_slew:g} ps")
     return 0
 
 

@@ -24,6 +24,7 @@ VIEW = """library (small) {
       }
     }
     pin("data[0]") {
+      direction : input;
       timing() {
         related_pin : "clk";
         timing_type : hold_rising;
@@ -63,7 +64,7 @@ def run(view=VIEW, slacks=SLACKS):
         view_path.write_text(view)
         slacks_path.write_text(slacks)
         result = subprocess.run([sys.executable, SCRIPT, "--view", view_path, "--slacks", slacks_path,
-                                 "--early", "0.95", "--late", "1.05"], capture_output=True, text=True)
+                                 "--early", "0.95", "--late", "1.05", "--input-slew", "75"], capture_output=True, text=True)
         return result, view_path.read_text()
 
 
@@ -73,6 +74,7 @@ class ViewDerateTest(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stderr)
         for value in ("28.00000", "22.00000", "6.00000", "19.50000", "95.00000", "126.00000"):
             self.assertIn(f'values("{value}")', text)
+        self.assertIn("max_transition : 75.00000;", text)
 
     def test_bad_slacks_cannot_run(self):
         bad = [SLACKS + "data[0] hold rise -50.0\n",
@@ -84,6 +86,11 @@ class ViewDerateTest(unittest.TestCase):
                 result, text = run(slacks=slacks)
                 self.assertEqual(result.returncode, 2)
                 self.assertEqual(text, VIEW)
+
+    def test_input_with_own_limit_cannot_run(self):
+        view = VIEW.replace("direction : input;", "direction : input;\n      max_transition : 320;")
+        result, _ = run(view=view)
+        self.assertEqual(result.returncode, 2)
 
     def test_view_without_tree_cannot_run(self):
         view = VIEW.replace("min_clock_tree_path", "combinational").replace("max_clock_tree_path", "combinational")

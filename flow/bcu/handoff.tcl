@@ -45,5 +45,6 @@ if { $design eq "bcu" } {
   set_input_transition [dict get $::env(HANDOFF_CLOCK_SLEWS) $corner] [get_ports clk]
   write_timing_model -library_name bcu_$name $out/bcu_$name.lib
   source $::env(BCU_ROOT)/flow/view_slacks.tcl
-  write_view_slacks $out/bcu_$name.lib.slacks $::env(VIEW_EARLY_DERATE) $::env(VIEW_LATE_DERATE)
+  write_view_slacks $out/bcu_$name.lib.slacks $::env(VIEW_EARLY_DERATE) $::env(VIEW_LATE_DERATE) \
+    $::env(VIEW_INPUT_SLEW)
 }

@@ -34,4 +34,4 @@ set view $::env(VIEW_DIR)/bcu_tile_$::env(VIEW_CORNER).lib
 write_timing_model -library_name bcu_tile_$::env(VIEW_CORNER) $view
 
 source $::env(VIEW_SLACKS_SCRIPT)
-write_view_slacks $view.slacks $::env(VIEW_EARLY_DERATE) $::env(VIEW_LATE_DERATE)
+write_view_slacks $view.slacks $::env(VIEW_EARLY_DERATE) $::env(VIEW_LATE_DERATE) $::env(VIEW_INPUT_SLEW)
