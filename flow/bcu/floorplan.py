@@ -30,6 +30,8 @@ TAP_GAP = 8.0
 # sites kept beside each tile's clk pin for its clock driver: two BUFx12 wide, two rows high
 DRIVER_SITES = 32
 DRIVER_ROWS = 2
+# the row's end cap (two sites) stands between the kept sites and the halo
+END_CAP_SITES = 4
 
 TILES = 8
 TILE_MASTER = "bcu_tile"
@@ -229,7 +231,7 @@ def place(design, out_path):
         pin = tile.findITerm("clk").getBBox()
         pin_y = (pin.yMin() + pin.yMax()) // 2
         right = tile.getBBox().xMin() - int(MACRO_HALO * dbu)
-        right = core.xMin() + (right - core.xMin()) // row.getWidth() * row.getWidth()
+        right = core.xMin() + (right - core.xMin()) // row.getWidth() * row.getWidth() - END_CAP_SITES * row.getWidth()
         left = right - DRIVER_SITES * row.getWidth()
         bottom = core.yMin() + (pin_y - core.yMin()) // row.getHeight() * row.getHeight()
         top = bottom + DRIVER_ROWS * row.getHeight()

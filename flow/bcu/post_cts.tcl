@@ -89,7 +89,6 @@ foreach inst [$block getInsts] {
   $pin connect $output
   [$driver findITerm A] connect $net
   [$driver findITerm Y] connect $output
-  # the west end of the kept sites, since the row's end cap stands at the east end
   $driver setLocation [lindex $box 0] [lindex $box 1]
   $driver setPlacementStatus PLACED
 }
