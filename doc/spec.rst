@@ -10,9 +10,10 @@ in the interface manual (doc/interface.rst), which is not repeated here. COLS, t
 tile, is 3.
 
 This is version 1.0 of the block: RTL 39cf16f, built by the flow of commit e6d12ec. Both levels pass sign-off's
-release run on databases built from a clean checkout (runs/release.rst); one of the project's own checks,
-flat timing across the hierarchy, misses hold at the fast corner by 9.0 ps and stands open in
-signoff/pending (flat_hold).
+release run on databases built from a clean checkout (runs/release.rst). Flat timing missed hold at FF by 9.0
+ps on that build, which an ECO round on the flat analysis later mended. Version 1.1 moves that closure into
+the main flow through the clock hand-over and boundary views described under Floorplan and clocking; it is
+not released yet.
 
 Function
 ========

@@ -159,3 +159,56 @@ limit on each view input (max_transition in the view, which the top's repair the
 value characterised at that slew, 75 ps. On the rebuilt tile's fast view it raised setup values by up to
 37.7 ps (west_first) and put the limit on 161 inputs. It came after the top's rebuild below had started
 from the views without it, so that rebuild is a trial of the clock flow and not the release database.
+
+Rebuild from a clean clone
+==========================
+
+A clean clone of the flow (commit f2fb51c and the fix to the kept sites below) rebuilt the tile
+from its netlist stage (the constraints changed) and the top from synthesis (the views changed), in
+/var/cache outside the repository, 12 threads for the top and 8 for the tile.
+
+Tile: sign-off's whole run, make signoff-tile at -j 3: SIGNOFF PASS bcu_tile, 28 checks, record 20 of 20
+(setup +21.6 ps, hold +6.7 ps, wire 93,284 um, 15.97 mW; release 1.0: +22.7 ps, +6.9 ps, 93,304 um). The
+clock-slew check on its outputs passes: worst 45.2 ps at SS, 41.2 ps at TT, 40.0 ps at FF, at
+clkbuf_0_clk/A, over 3,560 clock pins in func and shift. The views raised every one of their 644 check
+values, by up to 49.0 ps at SS, 42.6 ps at TT and 37.7 ps at FF (setup at the 75 ps input slew), and limit
+161 inputs to 75 ps.
+
+Top: the first placement stopped in detailed placement (DPL-0033, 16 end caps of the rows beside the kept
+driver sites stood inside their blockage); the kept sites now end four sites short of the halo. The CTS
+stage then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, placement estimate
+     - release 1.0 CTS stage
+     - rebuild
+   * - slew at the tiles' clock pins
+     - 94.7 ps
+     - 13.4 ps
+   * - tree wires split before balancing (over 60 ps)
+     - none
+     - 94
+   * - clock arrival before balancing
+     - 206.4 to 686.8 ps
+     - 168.7 to 684.7 ps
+   * - tile registers after their clock pin
+     - 198.4 to 222.3 ps
+     - 208.3 to 232.1 ps
+   * - balancing target, delay buffers
+     - 686.8 ps, 176
+     - 684.7 ps (a register of table 7's collar), 198
+   * - clock sinks mended over 60 ps
+     - 1
+     - 3
+   * - hold buffers of the stage's repair
+     - 2,250
+     - 127 (hold +9.3 ps against the 20 ps margin, RSZ-0064)
+   * - setup after the stage's repair
+     -
+     - -18.7 ps, TNS -1,132.9 ps (tile 6's scan_in[0])
+
+The latency is not shorter: the target is still set by table 7's collar registers in the die's far corner,
+and the splits add delay on the slow branches. The tiles' registers now sit about 10 ps later after their
+pin, clock_root's delay.

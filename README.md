@@ -27,9 +27,24 @@ flat analysis and mends them (flow 8259829, e998a28; runs/closure.rst, Flat hold
 clean-checkout build with it, the top's release run passes again (SIGNOFF PASS bcu, 31 checks, record 21
 of 21; runs/release.rst) and every project check passes: flat timing (hold +2.1 ps at FF, +4.9 ps into
 the tiles; setup +2.9 ps at SS), flat skew, level targets, IR at 1.25 times power-virus power and scan
-shift. signoff/pending holds no open row. That database is not tagged; v1.0 stays on b2d0007. Earlier
+shift, and signoff/pending held no open row. That database is not tagged; v1.0 stays on b2d0007. Earlier
 sign-offs of both levels (tile 60abf11, top flow 0eac362 in a work tree) are kept in runs/release.rst and
 runs/closure.rst.
+
+**Towards release 1.1** (not released, not signed off). The flow now hands each tile a sharp clock
+edge and closes the paths into the tiles in its main flow: each level's tree starts at a buffer beside its
+clk pin, a BUFx12 on kept sites beside each tile's clk pin drives it with balancing ahead of it, both
+levels limit clock-path slew to 75 ps, the tree is split where a wire is too slow and balanced again after
+global route, and the views are characterised at the handed-over clock slew with the derates in their check
+values and a 75 ps slew limit on their inputs (specification, Clock hand-over; runs/clock_handover.rst).
+New checks of the project's own: `make clock-slew` (every clock-tree pin at SS, TT and FF in each mode on
+each level's final layout) and `make view-check` (every view input check against the flat analysis), both
+seen to fail on the release 1.0 databases. The first ECO round now routes only the nets it clears, and
+`make signoff` runs independent steps side by side and records each step's time. From a clean clone at this
+flow, the tile was rebuilt and passes sign-off's whole run (SIGNOFF PASS bcu_tile, 28 checks, record 20 of
+20; setup +21.6 ps, hold +6.7 ps) and the clock-slew check (45.2 ps at SS, 81.2 ps behind the port driver
+before); the top's rebuild had not finished when these figures were written (signoff/pending). Until it
+does, the release figures below are those of release 1.0 and its flat ECO round.
 
 ## Targets and results
 
@@ -84,18 +99,19 @@ Verilog, KLayout and Python 3.11.
                         # placement, early sign-off at both levels and the floorplan check
     make tile-final     # bcu_tile to GDS; make tile-views writes its LEF, Liberty, netlist and SPEF
     make top-final      # bcu to GDS with the routed tile's views; make top-image draws it
-    make top-eco        # the ECO stage on the routed top, five rounds: tile input slew, timing, clock pins
-                        # and slew, every net routed again, then a finishing stage for the router's last
-                        # markers; the first round's delay-cell repeaters and slow buffers sized in place;
-                        # a buffer on the leaf net of the registers that the tree reaches too early for the
-                        # flat skew target, only their nets routed again (make top-eco-skew-trial reports it
-                        # and writes nothing); paths into the tiles judged on the flat analysis (each tile
-                        # input pin's check value raised to its flat slack) and a delay cell at each tile
-                        # input pin under 5 ps of hold, only their nets routed again; last, the extraction's
-                        # setup and hold misses mended by another threshold voltage of one cell, no wire
-                        # changed
-    make signoff        # both levels from a clean checkout, each sign-off run and the project's own checks:
-                        # scan shift simulation, four-state reset check, flat timing, level targets, IR maps
+    make top-eco        # the ECO stage on the routed top, five rounds, each routing only the nets it
+                        # changes with the clock tree's non-default rule kept: tile input slew, timing and
+                        # clock pins, then a finishing stage for the router's last markers; the first
+                        # round's delay-cell repeaters and slow buffers sized in place; a buffer on the leaf
+                        # net of registers that the tree reaches too early for the flat skew target (make
+                        # top-eco-skew-trial reports it and writes nothing); paths into the tiles judged on
+                        # the flat analysis; last, the extraction's setup and hold misses mended by another
+                        # threshold voltage of one cell, no wire changed
+    make signoff        # both levels from a clean checkout, steps side by side (the tile's run beside the
+                        # top's flow, the checks beside each other), each step's time in
+                        # build/signoff-logs/times.txt: sign-off runs, scan shift simulation, four-state reset
+                        # check, flat timing and level targets (make checks), clock-path slew (make
+                        # clock-slew), views against the flat analysis (make view-check), IR maps
                         # (SIGNOFF_ARGS=--record passes the flag to both sign-off runs)
     make ir-virus-top   # IR at 1.25 x virus power on the top with the tile's drop added; IR_MACRO_MODEL=pin
                         # feeds each macro at one node a pin, as the analysis itself does
