@@ -91,7 +91,7 @@ proc tree_arrivals { root } {
       if { $arrival eq "" } {
         continue
       }
-      if { [$master isBlock] } {
+      if { $name eq "bcu_tile" } {
         set arrival [expr { $arrival + $::tile_insertion }]
         dict lappend ::tiles $net [list $pin $arrival]
       }
