@@ -13,10 +13,11 @@ source $::env(TOP_FLOW)/clock_balance.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
 
-# setup and hold against the new arrivals
+# setup and hold against the new arrivals; the repair runs outside an incremental route, which would leave
+# its parasitics inconsistent (EST-0104), and the resizer's own cells are followed by the router
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance_repair.rpt
 estimate_parasitics -global_routing
