@@ -163,9 +163,10 @@ from the views without it, so that rebuild is a trial of the clock flow and not 
 Rebuild from a clean clone
 ==========================
 
-A clean clone of the flow (commit f2fb51c and the fix to the kept sites below) rebuilt the tile
-from its netlist stage (the constraints changed) and the top from synthesis (the views changed), in
-/var/cache outside the repository, 12 threads for the top and 8 for the tile.
+A clean clone of the flow (commit f2fb51c, then dd8184c for the kept sites and 2df479e and 3990959 for the
+global-route step) rebuilt the tile from its netlist stage (the constraints changed) and the top from
+synthesis (the views changed), in /var/cache outside the repository, 12 threads for the top and 8 for the
+tile.
 
 Tile: sign-off's whole run, make signoff-tile at -j 3: SIGNOFF PASS bcu_tile, 28 checks, record 20 of 20
 (setup +21.6 ps, hold +6.7 ps, wire 93,284 um, 15.97 mW; release 1.0: +22.7 ps, +6.9 ps, 93,304 um). The
@@ -212,3 +213,19 @@ stage then gave:
 The latency is not shorter: the target is still set by table 7's collar registers in the die's far corner,
 and the splits add delay on the slow branches. The tiles' registers now sit about 10 ps later after their
 pin, clock_root's delay.
+
+The global-route stage's new step (post_grt.tcl) took three runs:
+
+* The first crashed with signal 11 in the global router's incremental callback (grt::GlobalRouter::addDirtyNet
+  from dbInst::setLocation in detailed placement): the step created buffers before starting the
+  incremental route. Its balancing had also counted the SRAMs, whose clock pins are back on the tree by
+  then, as tiles with the tile's insertion, and set the target at 973.9 ps with 1,431 delay buffers.
+* The second, with the incremental route started first and only bcu_tile counted as a tile, split 25 tree
+  wires over 65 ps and balanced the tree on the global route's parasitics: arrival 295.0 to 753.7 ps at SS
+  (latest a register of table 6's collar, latest tile 702.4 ps), 270 delay buffers, legalised with 33.8 um
+  of largest move. Its timing repair, run inside an incremental route, stopped on EST-0104 (inconsistent
+  parasitics state).
+* The third runs the repair before the incremental route, as the stock stage does.
+
+On the global route's parasitics the tree reads about 70 to 125 ps later than on the placement estimate
+(the CTS stage's 168.7 to 684.7 ps), so the rebalancing lengthens the tree further.

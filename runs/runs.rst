@@ -736,3 +736,36 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - closure.rst
+   * - clean clone of the hand-over flow (f2fb51c), tile from its netlist stage, make signoff-tile
+     - bcu_tile
+     - 39cf16f
+     - sign-off's whole run, SIGNOFF PASS (28 checks); clock-slew pass, 45.2 ps at SS
+     - 21.6
+     - 0.0
+     - 6.7
+     - 
+     - 
+     - 4,198
+     - clock_handover.rst
+   * - same clone, top's CTS stage with the hand-over (flow 2df479e)
+     - bcu
+     - 39cf16f
+     - CTS: tiles' clock pins at 13.4 ps slew (94.7 before), 94 tree wires split, target 684.7 ps, 198 delay buffers; placement estimate
+     - -18.7
+     - -1,132.9
+     - 9.3
+     - 
+     - 
+     - 
+     - clock_handover.rst
+   * - same clone, global-route stage, two attempts
+     - bcu
+     - 39cf16f
+     - global route: first crashed (signal 11, buffers made before the incremental route), second balanced the tree again (295.0 to 753.7 ps, 270 delay buffers) and stopped on EST-0104 in its repair
+     - 
+     - 
+     - 
+     - 0 (4.28% usage)
+     - 
+     - 
+     - clock_handover.rst
