@@ -1,20 +1,19 @@
 source $::env(TOP_FLOW)/views.tcl
 source $::env(TOP_FLOW)/clock_tree.tcl
 
-# the global router follows the new cells and nets only from the start of an incremental route
-global_route -start_incremental
-
 # the tree's wires and balance again on the global route's parasitics
 mend_tree_slew 65.0 clksplit_grt_ global_routing
 set ::balance_parasitics global_routing
 set ::balance_prefix clkdelay_grt_
 source $::env(TOP_FLOW)/clock_balance.tcl
 
+# The new buffers are legalised and every net routed again. An incremental route started before the edits
+# left the estimator inconsistent for the repair below (EST-0104), and one started after them crashed on
+# the new nets in detailed placement.
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
 
-# setup and hold against the new arrivals; the repair runs outside an incremental route, which would leave
-# its parasitics inconsistent (EST-0104), and the resizer's own cells are followed by the router
+# setup and hold against the new arrivals
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
