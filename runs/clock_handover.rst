@@ -214,7 +214,7 @@ The latency is not shorter: the target is still set by table 7's collar register
 and the splits add delay on the slow branches. The tiles' registers now sit about 10 ps later after their
 pin, clock_root's delay.
 
-The global-route stage's new step (post_grt.tcl) took three runs:
+The global-route stage's new step (post_grt.tcl) took four runs, none of which finished:
 
 * The first crashed with signal 11 in the global router's incremental callback (grt::GlobalRouter::addDirtyNet
   from dbInst::setLocation in detailed placement): the step created buffers before starting the
@@ -225,7 +225,13 @@ The global-route stage's new step (post_grt.tcl) took three runs:
   (latest a register of table 6's collar, latest tile 702.4 ps), 270 delay buffers, legalised with 33.8 um
   of largest move. Its timing repair, run inside an incremental route, stopped on EST-0104 (inconsistent
   parasitics state).
-* The third runs the repair before the incremental route, as the stock stage does.
+* The third, with the repair moved before the incremental route as the stock stage has it, stopped on
+  EST-0104 again at the same place, after the same balancing.
+* The fourth legalised the new buffers and routed every net again globally before the repair, and stopped
+  on EST-0104 at the same place (43 setup endpoints found, then the error). So the incremental route is not
+  the cause. What the repair finds inconsistent after the step's own edits (buffers and nets made through
+  the database, parasitics estimated from the global route before and after) is not found yet, and the
+  top's rebuild stands at its CTS stage (build/top/cts.odb of the clone).
 
 On the global route's parasitics the tree reads about 70 to 125 ps later than on the placement estimate
 (the CTS stage's 168.7 to 684.7 ps), so the rebalancing lengthens the tree further.

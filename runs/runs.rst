@@ -758,10 +758,10 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - clock_handover.rst
-   * - same clone, global-route stage, two attempts
+   * - same clone, global-route stage, four attempts
      - bcu
      - 39cf16f
-     - global route: first crashed (signal 11, buffers made before the incremental route), second balanced the tree again (295.0 to 753.7 ps, 270 delay buffers) and stopped on EST-0104 in its repair
+     - global route: first crashed (signal 11, buffers made before the incremental route), second to fourth balanced the tree again (295.0 to 753.7 ps, 270 delay buffers) and stopped on EST-0104 in their repair, the fourth after routing every net again globally
      - 
      - 
      - 

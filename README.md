@@ -43,7 +43,7 @@ seen to fail on the release 1.0 databases. The first ECO round now routes only t
 `make signoff` runs independent steps side by side and records each step's time. From a clean clone at this
 flow, the tile was rebuilt and passes sign-off's whole run (SIGNOFF PASS bcu_tile, 28 checks, record 20 of
 20; setup +21.6 ps, hold +6.7 ps) and the clock-slew check (45.2 ps at SS, 81.2 ps behind the port driver
-before); the top's rebuild had not finished when these figures were written (signoff/pending). Until it
+before); the top's rebuild stands at its clock tree, since the new balancing step after global routing stops in its timing repair (EST-0104; signoff/pending, runs/clock_handover.rst). Until it
 does, the release figures below are those of release 1.0 and its flat ECO round.
 
 ## Targets and results
