@@ -10,11 +10,8 @@ packets, registers and resets are defined in the interface manual and the specif
 what the chip needs to place, supply, clock, constrain and test the block, the views that are handed over,
 and which of the measured figures are final.
 
-The tile is signed off: it passes a whole sign-off run and the release run (runs/release.rst). The top is
-not signed off. Its second rebuild from synthesis (RTL 39cf16f, with the changes after the freeze that the
-specification lists) went through a two-round ECO on the routed database, and its whole sign-off run passes
-slack in every mode and corner but leaves 2 repeater outputs 3.5 to 4.6 ps over the 320 ps slew limit at SS
-(runs/closure.rst, signoff/pending). The figures below name the run they come from. Figures marked as
+The sign-off status of each level, and the build that the release figures come from, are stated once, in the
+README. The figures below name the run they come from. Figures marked as
 estimates rest on the tile's Liberty model, on the typical-only SRAM models or on the specification's SRAM
 power.
 
@@ -473,7 +470,7 @@ What can be built now
 ---------------------
 
 The tile's views are built from the routed tile as signed off. The top's views are built from the database
-of the ECO stage (build/top/eco.odb, both rounds) and reuse the top's virus run on that netlist.
+of the ECO stage (build/top/eco.odb, after its last round) and reuse the top's virus run on that netlist.
 
 Estimates and open figures
 ==========================
@@ -502,10 +499,9 @@ Estimates and open figures
        tile's timing views
      - met (runs/release.rst)
    * - top flat timing with each tile's SPEF
-     - release 1.0: flat skew 80.6 ps at SS and 76.5 ps at FF (target 100 ps), setup +3.1 ps at SS, hold
-       +8.2 ps at SS and -9.0 ps at FF on two paths from the top into tiles 2 and 0 (TNS -96.0 ps)
-     - hold at FF not met: open (signoff/pending flat_hold, runs/closure.rst). An integrator timing the
-       block flat at FF sees those misses; the tile's FF view does not show them
+     - release 1.0 with the ECO's flat round: flat skew 80.8 ps at SS and 76.6 ps at FF (target 100 ps),
+       setup +2.9 ps at SS, hold +2.1 ps at FF (+4.9 ps on the paths into the tiles)
+     - met (runs/closure.rst, Flat hold at FF)
    * - top slew
      - release run of release 1.0: worst 303.8 ps at FF and 302.1 ps at SS against 320 ps
      - met (runs/release.rst)

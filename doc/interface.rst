@@ -105,7 +105,9 @@ Top-level ports
      - scan chain outputs
 
 A core output takes its value in reset at the first clk edge after rst_n falls and holds it until the core
-leaves reset, so a beat transferred at that edge is discarded. tdo takes its value while trst_n is low. In functional operation scan_enable and test_mode are 0.
+leaves reset, so an input beat transferred at that edge is discarded, and an output beat transferred at that
+edge is a valid beat of its block. tdo takes its value while trst_n is low. In functional operation
+scan_enable and test_mode are 0.
 
 Streams
 =======
@@ -299,10 +301,11 @@ blocks continues unchanged while the new values are written.
 Output stream
 =============
 
-A block leaves as four groups of S coefficients. Each group is sent pass by pass, within a pass coefficient
-by coefficient, and within a coefficient as COLS pairs of beats. Pair k of coefficient c carries output limbs
-8k to 8k+3 in lanes 0 to 3 of its first beat and limbs 8k+4 to 8k+7 in its second beat. out_last is high on
-the final beat of the block. A block with P passes therefore sends 2 * COLS * P * B beats.
+A block leaves as four groups of S coefficients. Group g holds coefficients g * S to g * S + S - 1, in that
+order. Each group is sent pass by pass, within a pass coefficient by coefficient, and within a coefficient as
+COLS pairs of beats. Pair k of coefficient c carries output limbs 8k to 8k+3 in lanes 0 to 3 of its first beat
+and limbs 8k+4 to 8k+7 in its second beat. out_last is high on the final beat of the block. A block with P
+passes therefore sends 2 * COLS * P * B beats.
 
 The value of output limb j of pass p for coefficient x is
 
@@ -353,7 +356,8 @@ Test access port
 The TAP uses the IEEE 1149.1 controller with a 4-bit instruction register and has no boundary-scan register.
 Capture-IR loads 0001. Test-Logic-Reset, entered by trst_n or by five tck cycles with tms high, selects
 IDCODE. The instruction register and the data registers shift from tdi towards tdo, bit 0 first. tdo changes
-on the falling edge of tck and is 0 outside the Shift-IR and Shift-DR states.
+on the falling edge of tck and is 0 outside the Shift-IR and Shift-DR states. Test-Logic-Reset entered by tms
+changes only the controller and the instruction. The BIST request and status are kept.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +369,8 @@ on the falling edge of tck and is 0 outside the Shift-IR and Shift-DR states.
    * - 0001
      - IDCODE
      - 32
-     - capture: 0x0BC00001
+     - capture: 0x0BC00001. Bits 11:1, the manufacturer field, are 0, since no JEP106 code is assigned to
+       the block.
    * - 1000
      - BIST
      - 18
@@ -430,9 +435,9 @@ BIST handshake
 --------------
 
 An update of the BIST register with bit 0 set raises a request level towards the core and clears done,
-rejected, fail and the fail map. The update is ignored while a request is outstanding or while the TAP still
-sees the core's acknowledge high. The request and the acknowledge each cross by a two-flop synchroniser, as a
-four-phase handshake:
+rejected, fail and the fail map. The request rises at the rising tck edge that leaves Update-DR. The update is
+ignored while a request is outstanding or while the TAP still sees the core's acknowledge high. The request
+and the acknowledge each cross by a two-flop synchroniser, as a four-phase handshake:
 
 1. The core sees the request rise, holds in_ready low, and two cycles later checks whether it is idle.
 2. If it is idle it runs BIST, and otherwise it refuses.
@@ -444,7 +449,8 @@ The core is idle when none of the following holds, and a request that meets any 
 
 * a packet is partly received,
 * the port register or the input buffer holds a beat, a header waiting there included,
-* a block or configuration is held in the reorder buffer, the scaler, the tiles or the output buffer,
+* a block, configuration or table packet is held in the reorder buffer, the scaler, the tiles or the output
+  buffer,
 * the output stream has beats not yet sent, rows held by out_ready low included.
 
 A beat transferred in the last cycle in which in_ready is high counts as a beat in the port register.
