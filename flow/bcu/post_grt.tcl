@@ -13,7 +13,11 @@ source $::env(TOP_FLOW)/clock_balance.tcl
 detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
 
-# setup and hold against the new arrivals
+# setup and hold against the new arrivals. The estimator keeps a set of nets changed since its
+# last estimate, and only an estimate from placement empties it; with nets left in it, the repair
+# stops at once (EST-0104, inconsistent parasitics state). The placement estimate clears the set
+# and the global route's estimate then replaces its values.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
