@@ -227,6 +227,28 @@ $(TOP_BUILD)/route/summary.txt: $(TOP_BUILD)/routed.odb
 $(TOP_BUILD)/final/summary.txt: $(TOP_BUILD)/final.odb $(TOP_STAMPS)/report_stage.sum
 	$(call top_stage_report,$(abspath $(TOP_BUILD)/final.spef))
 
+# the routed top before its ECO, read by the flat analysis and the clock-slew check as sign-off's layout is;
+# the flow's one extraction stands for every corner, as in the ECO rounds
+TOP_FINAL_CHECKS = $(TOP_BUILD)/final_checks
+
+top-final-checks: $(TOP_BUILD)/final.odb $(TOP_TILE_VIEWS)/bcu_tile.lef
+	rm -rf $(TOP_FINAL_CHECKS)
+	mkdir -p $(addprefix $(TOP_FINAL_CHECKS)/,top/layout top/parasitics tile/layout tile/parasitics)
+	ln -s $(abspath $(TOP_BUILD)/final.v) $(TOP_FINAL_CHECKS)/top/layout/final.v
+	ln -s $(abspath $(TOP_TILE_VIEWS)/bcu_tile.v) $(TOP_FINAL_CHECKS)/tile/layout/final.v
+	for corner in SS TT FF; do \
+	  ln -s $(abspath $(TOP_BUILD)/final.spef) $(TOP_FINAL_CHECKS)/top/parasitics/$$corner.spef && \
+	  ln -s $(abspath $(TOP_TILE_VIEWS)/bcu_tile.spef) $(TOP_FINAL_CHECKS)/tile/parasitics/$$corner.spef || exit 1; \
+	done
+	status=0; \
+	$(or $(PYTHON),python3) scripts/flat_timing.py --tile $(TOP_FINAL_CHECKS)/tile --top $(TOP_FINAL_CHECKS)/top \
+		--out $(TOP_FINAL_CHECKS)/flat --corners SS FF --jobs 3 --threads 2 || status=1; \
+	$(or $(PYTHON),python3) scripts/clock_slew.py --level bcu --signoff $(TOP_FINAL_CHECKS)/top \
+		--views $(TOP_TILE_VIEWS) --out $(TOP_FINAL_CHECKS)/clock_slew --jobs 3 --threads 2 || status=1; \
+	exit $$status
+
+.PHONY: top-final-checks
+
 # ECO on the routed top in the ORFS variant "eco": slew and load repair, the clock pins over the slew
 # target, setup by sizing, hold by delay cells, only new and changed cells moved and their nets routed again;
 # then the stock final report (extraction, netlist) and the merged GDS of that variant
