@@ -235,3 +235,94 @@ The global-route stage's new step (post_grt.tcl) took four runs, none of which f
 
 On the global route's parasitics the tree reads about 70 to 125 ps later than on the placement estimate
 (the CTS stage's 168.7 to 684.7 ps), so the rebalancing lengthens the tree further.
+
+Cause of EST-0104 and the fifth run
+-----------------------------------
+
+The estimator keeps a set of nets whose parasitics a netlist edit has made stale. A repair checks that set
+before it starts and stops with EST-0104 if any net is left in it. Only an estimate from placement empties
+the set: an estimate from the global route replaces the values of every routed net but leaves the set as it
+is, and so does a new global route. The step's buffers and nets, made through the database, filled the set,
+and every later estimate came from the global route, so each repair stopped. A scratch run on the kit's
+small example design (routed globally, one buffer added through the database, then estimate_parasitics
+-global_routing and repair_timing) stopped with the same error, and ran once estimate_parasitics
+-placement came before the global route's estimate::
+
+    [ERROR EST-0104] inconsistent parasitics state      (without the placement estimate)
+    RESULT repair ran                                   (with it)
+
+post_grt.tcl now runs the placement estimate and then the global route's estimate ahead of its repair
+(1988a73). The fifth run of the stage, in the same clone, ran through in 26 min at 12 threads; the step
+itself took 589 s::
+
+    [INFO FLW-0960] 25 buffers halfway along tree wires over 65.0 ps
+    [INFO FLW-0953] clock arrival 295.0 to 753.7 ps at the slow corner (latest u_tables.table_bank\[6\]...
+        u_collar.macro_wdata\[101\]$_SDFF_PN0_/CLK), latest tile 702.4 ps, target 753.7 ps, 270 delay buffers
+    [INFO RSZ-0094] Found 43 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 375 hold buffers.
+
+The stage report on the global route's parasitics (one mode and corner a session) gives 0 overflow, setup
+-44.9 ps at SS (TNS -229.2 ps) and hold +17.9 ps at FF. The worst setup paths run from scan_in ports into
+the tiles' scan_in pins in func mode: the port budget refers to the tree's mean arrival (756.7 ps), while
+the tiles' clock pins are reached at about 464 ps and the tile view's check at scan_in is 68.8 ps. The
+stage's clock arrivals at SS spread from 592.3 to 826.3 ps over the top's registers and SRAMs, the latest
+again in table 6's collar, against 731.8 to 777.1 ps in the tiles.
+
+The stage's own gate (route_ready.py, worst slack within 30 ps of zero in every mode and corner) then
+refused detailed routing. Apart from the scan_in paths the worst setup slack at SS was -21.2 ps (the
+scaler's q3 sums), so the route was started with TOP_ROUTE_FLOOR=50 on make's command line, and every later
+make in that clone gets the same value (the route stamp holds it).
+
+The scan_in paths are long inside the tile. A session on the tile's sign-off netlist and SPEF with its func
+constraints (budgets from the mean arrival, the tree propagated) shows two HB4xp67 hold buffers between
+scan_in[0] and the first register of the chain (cfg_data_q[31]/SI), 218 ps at SS. Their hold slack is
++47.3 ps at FF and +113.3 ps at SS, against the flow's 10 ps margin, so about one buffer (35 ps at FF,
+106 ps at SS) is more than hold needs; the data inputs read +16.9 to +24.5 ps at FF. The view's setup value
+at scan_in (68.8 ps at SS) carries that delay into the top. The tile has not been changed for it yet.
+
+Routed top before its ECO
+-------------------------
+
+Detailed routing ended with 0 markers after seven passes (11,751 after the first), in 82 min at 12 threads
+and 24.6 GB. The final stage extracted the layout with the flow's one RC set, and make top-final-checks
+ran the flat analysis (each tile as its netlist and SPEF) and the clock-slew check on that database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, after its ECO
+     - rebuild, routed, before any ECO
+   * - slew at the tiles' clock pins, SS / TT / FF
+     - 169.1 ps at SS (tile 2)
+     - 13.2 / 9.2 / 7.6 ps
+   * - clock-tree pins over 75 ps, every mode
+     - 32 at SS
+     - 2 (clksplit_43/A 110.5 ps, clksplit_50/A 99.1 ps at SS)
+   * - flat skew, SS / FF
+     - 80.6 / 76.5 ps
+     - 85.2 / 63.3 ps
+   * - skew inside each tile, SS / FF
+     -
+     - 20.6 / 11.7 ps
+   * - flat setup, SS
+     - +3.1 ps
+     - -51.4 ps, one path (TNS -51.4 ps)
+   * - flat hold, FF / SS
+     - -9.0 / +8.2 ps
+     - +0.4 / +7.9 ps
+
+The paths into the tiles now hold at FF on the flat analysis before any ECO round, where release 1.0 missed by
+9.0 ps after four. The one setup miss runs from u_tables.wdata[82] to macro_wdata[82] in table 7's collar
+through two HB4xp67 hold buffers (242 ps at SS), with the capture clocked 114 ps before the launch (591.4
+against 705.2 ps). Read from the path, hold there would stand without those buffers; it was not timed without
+them. scan_in[0] into tile 0 now reads -1.1 ps (stage report), 44 ps better than on the global route.
+
+Both clock-slew misses are nets that the step after global routing made. clksplit_grt_14, placed halfway along
+a tree wire, drives clksplit_43 84 um away; clksplit_50 hangs from clkdelay_grt_16 beside it. On the global
+route clksplit_50/A read 13.1 ps. The step estimated from the global route between its passes, and a net made
+since the last global route has no route, so its estimate carried no wire at all: the later passes saw no slew
+to mend, and the balancing read the split branches as early. The step now legalises its buffers and routes
+every net globally again before each estimate (tree_parasitics in clock_tree.tcl); that change has not yet
+been through a whole build.

@@ -769,3 +769,25 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - clock_handover.rst
+   * - same clone, global-route stage, fifth run (1988a73: placement estimate ahead of the repair)
+     - bcu
+     - 39cf16f
+     - global route with the tree balanced again (295.0 to 753.7 ps, 270 delay buffers, 25 splits) and repaired (375 hold buffers); stage report on the global route; the route gate (30 ps) refused, scan_in paths into the tiles
+     - -44.9
+     - -229.2
+     - 17.9
+     - 0
+     - 
+     - 
+     - clock_handover.rst
+   * - same clone, detailed route (TOP_ROUTE_FLOOR=50) and final stage, make top-final-checks (f6be4da)
+     - bcu
+     - 39cf16f
+     - routed, flow extraction: flat skew 85.2 ps SS, 63.3 ps FF; tiles' clock pins 13.2 ps at SS; clock-slew fails on 2 pins (110.5 ps at SS); one setup path into table 7's collar
+     - -51.4
+     - -51.4
+     - 0.4
+     - 0
+     - 0
+     - 
+     - clock_handover.rst

@@ -27,7 +27,7 @@ proc late_arrival { pin } {
   return $latest
 }
 
-estimate_parasitics -$::balance_parasitics
+tree_parasitics $::balance_parasitics
 sta::worst_slack_cmd max
 set tile_tree [tile_clock_tree $::env(TILE_VIEWS)/bcu_tile_slow.lib]
 set tile_insertion [expr { ([dict get $tile_tree min] + [dict get $tile_tree max]) / 2 }]
@@ -173,7 +173,7 @@ dict for {gated pin} $::gates {
   }
 }
 if { $hoisted } {
-  estimate_parasitics -$::balance_parasitics
+  tree_parasitics $::balance_parasitics
   sta::worst_slack_cmd max
   tree_arrivals $root
 }

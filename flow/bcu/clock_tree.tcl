@@ -1,3 +1,15 @@
+# parasitics of the tree as it stands. Nets made since the last global route have no route, and the
+# global route's estimate leaves them without wire, so the new buffers are legalised and every net routed
+# again first; the placement estimate ahead of it empties the estimator's set of changed nets (EST-0104)
+proc tree_parasitics { parasitics } {
+  if { $parasitics eq "global_routing" } {
+    detailed_placement
+    global_route
+    estimate_parasitics -placement
+  }
+  estimate_parasitics -$parasitics
+}
+
 # a buffer halfway along the wire from the net's driver to one pin
 proc split_wire { pin name } {
   set net [$pin getNet]
@@ -20,7 +32,7 @@ proc split_wire { pin name } {
 proc mend_tree_slew { limit prefix parasitics } {
   set split 0
   for { set pass 1 } { $pass <= 3 } { incr pass } {
-    estimate_parasitics -$parasitics
+    tree_parasitics $parasitics
     # is_clock marks only the library's clock pins, so the tree's buffers are found by the clocks reaching them
     set over {}
     set buffers 0
