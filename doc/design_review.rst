@@ -135,9 +135,11 @@ a failing case were kept. The specification has been corrected for every finding
        take 18 of the 20 ps left beside the tiles' 80 ps, and the top's own registers already span 71.3 ps
        (544.1 to 615.5 ps). A tile that used its 80 ps would put the flat skew near 123 ps.
      - medium
-     - Not changed yet. The half-step cell ahead of each tile's driver and a new share of the 100 ps are
-       made if the rebuilt top's flat skew shows the need.
-     - make checks (flat timing, flat skew) on the rebuilt top, to be run
+     - Not changed. The half-step cell ahead of each tile's driver and a new share of the 100 ps are
+       made if the rebuilt top's flat skew shows the need. The routed rebuild before its ECO reads 85.2 ps
+       at SS and 63.3 ps at FF, the tiles' registers 632.5 to 692.9 ps at SS.
+     - make top-final-checks on the routed rebuild (runs/clock_handover.rst); make checks on the released
+       top, to be run
    * - R16
      - The specification says chip integration is asked for the BUFx12 edge at bcu's clk pin, and bcu's views
        are written at 26, 19 and 15 ps. doc/integration.rst still times every input as driven by

@@ -31,20 +31,23 @@ shift, and signoff/pending held no open row. That database is not tagged; v1.0 s
 sign-offs of both levels (tile 60abf11, top flow 0eac362 in a work tree) are kept in runs/release.rst and
 runs/closure.rst.
 
-**Towards release 1.1** (not released, not signed off). The flow now hands each tile a sharp clock
-edge and closes the paths into the tiles in its main flow: each level's tree starts at a buffer beside its
-clk pin, a BUFx12 on kept sites beside each tile's clk pin drives it with balancing ahead of it, both
-levels limit clock-path slew to 75 ps, the tree is split where a wire is too slow and balanced again after
-global route, and the views are characterised at the handed-over clock slew with the derates in their check
-values and a 75 ps slew limit on their inputs (specification, Clock hand-over; runs/clock_handover.rst).
-New checks of the project's own: `make clock-slew` (every clock-tree pin at SS, TT and FF in each mode on
-each level's final layout) and `make view-check` (every view input check against the flat analysis), both
-seen to fail on the release 1.0 databases. The first ECO round now routes only the nets it clears, and
-`make signoff` runs independent steps side by side and records each step's time. From a clean clone at this
-flow, the tile was rebuilt and passes sign-off's whole run (SIGNOFF PASS bcu_tile, 28 checks, record 20 of
-20; setup +21.6 ps, hold +6.7 ps) and the clock-slew check (45.2 ps at SS, 81.2 ps behind the port driver
-before); the top's rebuild stands at its clock tree, since the new balancing step after global routing stops in its timing repair (EST-0104; signoff/pending, runs/clock_handover.rst). Until it
-does, the release figures below are those of release 1.0 and its flat ECO round.
+**Towards release 1.1** (not released, not signed off). The flow now hands each tile a sharp clock edge and
+closes the paths into the tiles in its main flow: each level's tree starts at a buffer beside its clk pin, a
+BUFx12 on kept sites beside each tile's clk pin drives it with balancing ahead of it, both levels limit
+clock-path slew to 75 ps, the tree is split where a wire is too slow and balanced again after global route,
+and the views are characterised at the handed-over clock slew with the derates in their check values and a 75
+ps slew limit on their inputs (specification, Clock hand-over; runs/clock_handover.rst). New checks of the
+project's own: `make clock-slew` (every clock-tree pin at SS, TT and FF in each mode on each level's final
+layout) and `make view-check` (every view input check against the flat analysis), both seen to fail on the
+release 1.0 databases. The first ECO round now routes only the nets it clears, and `make signoff` runs
+independent steps side by side and records each step's time. From a clean clone at this flow, the tile was
+rebuilt and passes sign-off's whole run (SIGNOFF PASS bcu_tile, 28 checks, record 20 of 20; setup +21.6 ps,
+hold +6.7 ps) and the clock-slew check (45.2 ps at SS, 81.2 ps behind the port driver before). The top was
+routed in the same clone (0 markers) and, before any ECO round, its flat analysis gives 13.2 ps of slew at the
+tiles' clock pins, flat skew 85.2 ps at SS and 63.3 ps at FF, hold +0.4 ps at FF and setup -51.4 ps at SS on
+one path; the clock-slew check fails on two tree wires that the step after global routing made (110.5 ps at
+SS), whose cause is mended in the flow but not yet rebuilt (runs/clock_handover.rst, signoff/pending). Until
+release 1.1 is signed off, the release figures below are those of release 1.0 and its flat ECO round.
 
 ## Targets and results
 
@@ -99,6 +102,8 @@ Verilog, KLayout and Python 3.11.
                         # placement, early sign-off at both levels and the floorplan check
     make tile-final     # bcu_tile to GDS; make tile-views writes its LEF, Liberty, netlist and SPEF
     make top-final      # bcu to GDS with the routed tile's views; make top-image draws it
+    make top-final-checks  # the routed top before its ECO through the flat analysis and the clock-slew
+                        # check, on the flow's extraction
     make top-eco        # the ECO stage on the routed top, five rounds, each routing only the nets it
                         # changes with the clock tree's non-default rule kept: tile input slew, timing and
                         # clock pins, then a finishing stage for the router's last markers; the first
