@@ -326,3 +326,19 @@ since the last global route has no route, so its estimate carried no wire at all
 to mend, and the balancing read the split branches as early. The step now legalises its buffers and routes
 every net globally again before each estimate (tree_parasitics in clock_tree.tcl); that change has not yet
 been through a whole build.
+
+A scratch run of the global-route stage alone with tree_parasitics (flow b6aa438, 3 threads, the clone's
+CTS database copied to a scratch build in /var/cache) split 57 tree wires in place of 25, so its later
+passes now see the wires that the earlier ones made. Its balancing then set the target at 842.0 ps with
+395 delay buffers (753.7 ps and 270 before), again from table 6's collar registers::
+
+    [INFO FLW-0960] 57 buffers halfway along tree wires over 65.0 ps
+    [INFO FLW-0953] clock arrival 295.4 to 842.0 ps at the slow corner (latest u_tables.table_bank\[6\]...
+        u_collar.macro_wdata\[102\]$_SDFF_PN0_/CLK), latest tile 703.0 ps, target 842.0 ps, 395 delay buffers
+
+On the routed and extracted database of the earlier run no register of the top is clocked later than
+698.8 ps at SS, so the global route's estimate reads that branch at least 55 ps late and the balancing
+follows it with delay the routed tree does not need. Balancing after global routing therefore needs the
+estimate and the extraction to agree branch by branch first; until that is shown, keeping the CTS stage's
+balance and only mending slew after global routing is the other course. Neither is decided, and the scratch
+run was not taken on to detailed routing.
