@@ -791,3 +791,25 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0
      - 
      - clock_handover.rst
+   * - same clone, ECO round 1 on that routed top (eco.tcl, incremental routing)
+     - bcu
+     - 39cf16f
+     - stopped in detailed routing's second pass (2,638 markers after the first) to free the machine; on the extraction before routing: 60 slew pins repaired, setup +6.2 ps, hold +5.3 ps, 7 slew pins left
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_handover.rst
+   * - global-route stage alone with tree_parasitics, scratch build (b6aa438, 3 threads)
+     - bcu
+     - 39cf16f
+     - 57 tree wires split (25 before); balancing target 842.0 ps from table 6's collar, 395 delay buffers; not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_handover.rst
