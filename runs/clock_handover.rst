@@ -328,11 +328,10 @@ every net globally again before each estimate (tree_parasitics in clock_tree.tcl
 been through a whole build.
 
 The ECO's first round (eco.tcl, routing only what it clears) was started on this routed database. On the
-flow's extraction it began at 60 pins over their slew limit (the 75 ps limit of the views' inputs among
-them), setup -51.4 ps and hold +0.4 ps, and its repairs left setup +6.2 ps, hold +5.3 ps and 7 pins over;
-the slew repair on placement estimates then added 101 buffers. 3,762 nets were cleared and routed again, 2,638
-markers after the router's first pass. The run was stopped in the second pass to free the machine, so the
-round has no routed figure yet.
+flow's extraction it began at 60 pins over their slew limit, setup -51.4 ps and hold +0.4 ps, and its repairs
+left setup +6.2 ps, hold +5.3 ps and 7 pins over; the slew repair on placement estimates then added 101
+buffers. 3,762 nets were cleared and routed again, 2,638 markers after the router's first pass. The run was
+stopped in the second pass to free the machine, so the round has no routed figure yet.
 
 A scratch run of the global-route stage alone with tree_parasitics (flow b6aa438, 3 threads, the clone's
 CTS database copied to a scratch build in /var/cache) split 57 tree wires in place of 25, so its later
