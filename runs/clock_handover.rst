@@ -342,9 +342,11 @@ passes now see the wires that the earlier ones made. Its balancing then set the 
     [INFO FLW-0953] clock arrival 295.4 to 842.0 ps at the slow corner (latest u_tables.table_bank\[6\]...
         u_collar.macro_wdata\[102\]$_SDFF_PN0_/CLK), latest tile 703.0 ps, target 842.0 ps, 395 delay buffers
 
-On the routed and extracted database of the earlier run no register of the top is clocked later than
-698.8 ps at SS, so the global route's estimate reads that branch at least 55 ps late and the balancing
-follows it with delay the routed tree does not need. Balancing after global routing therefore needs the
-estimate and the extraction to agree branch by branch first; until that is shown, keeping the CTS stage's
-balance and only mending slew after global routing is the other course. Neither is decided, and the scratch
-run was not taken on to detailed routing.
+On the routed and extracted database of the earlier run no register of the top is clocked later than 698.8 ps
+at SS, so the global route's estimate reads that branch at least 55 ps late and the balancing follows it with
+delay the routed tree does not need. Balancing after global routing therefore needs the estimate and the
+extraction to agree branch by branch first; until that is shown, keeping the CTS stage's balance and only
+mending slew after global routing is the other course. Neither is decided. The scratch stage ran through in 59
+min at 3 threads (the step 1,931 s): its repair left setup -47.6 ps on the global route (scan_in[0] into tile
+0, 8 endpoints) and put in 456 hold buffers (hold +15.2 ps against the 20 ps margin). It was not taken on to
+detailed routing.
