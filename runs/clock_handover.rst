@@ -313,6 +313,11 @@ ran the flat analysis (each tile as its netlist and SPEF) and the clock-slew che
      - -9.0 / +8.2 ps
      - +0.4 / +7.9 ps
 
+.. image:: pictures/bcu_rebuild_routed.png
+
+The picture is make top-image's final.png of that database, reduced to 600 x 1000 pixels and 256 colours
+with ImageMagick's convert.
+
 The paths into the tiles now hold at FF on the flat analysis before any ECO round, where release 1.0 missed by
 9.0 ps after four. The one setup miss runs from u_tables.wdata[82] to macro_wdata[82] in table 7's collar
 through two HB4xp67 hold buffers (242 ps at SS), with the capture clocked 114 ps before the launch (591.4
