@@ -60,6 +60,12 @@ set_input_delay {*}$core_outside -max $input_budget $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+if { !$test_controls } {
+  # scan_in feeds only the SI pins of scan flops whose SE is scan_enable, so with scan_enable at 0 no register
+  # takes a bit from it. It is timed for setup in shift, and its hold stays checked here. make scan-in-cone
+  # proves the structure on the signed-off netlists
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # TAP, half the TCK period
 set_input_delay {*}$tap_outside -max 10000 [get_ports {tdi tms}]

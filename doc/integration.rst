@@ -279,6 +279,9 @@ the output budget.
      - 10 ns
      - 10 ns
 
+scan_in carries its 375 ps input delay in func and mbist for hold only. Setup from scan_in is a false path
+there, because with scan_enable at 0 no register takes a bit from it.
+
 tdo is launched on the falling edge of tck, so its budget counts from that edge. The least input and output
 delay is 0 on every clocked pin, so an input must not change before the block's clock edge at its registers,
 and an output may change right after that edge.

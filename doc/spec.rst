@@ -498,8 +498,13 @@ Its width follows from the bands, from west to east:
 * the output pins at mid-height on the east edge.
 
 The scan inputs are the exception on the west edge. Chains 2t and 2t + 1 begin in tile t, so scan_in[2t]
-and scan_in[2t + 1] sit level with tile t, which keeps their wires within the 375 ps input budget of func
-mode.
+and scan_in[2t + 1] sit level with tile t, which keeps their wires short.
+
+With scan_enable at 0, as in func and mbist, every scan flop takes its D input, and each scan_in port feeds
+only scan-data inputs (SI), through buffers and the tiles' scan_in pins. A bit at scan_in then reaches no
+register, so the constraints of those modes declare setup from scan_in a false path and keep its hold check.
+scan_in is timed for setup in shift, at 100 MHz. ``make scan-in-cone`` proves the structure on the signed-off
+netlists of both levels.
 
 The macros and the stack take about 196 um, and the logic, the channel, halos and margins the rest of about
 330 um. Signals route up to M7. The floorplan script finds the macros and tiles by query and places them from

@@ -20,19 +20,24 @@ CLOCK_SLEW_TILE = $(CLOCK_SLEW) --level bcu_tile --signoff $(FLAT_TILE) --out $(
 CLOCK_SLEW_TOP = $(CLOCK_SLEW) --level bcu --signoff $(FLAT_TOP) --views $(CLOCK_SLEW_VIEWS) \
 	--out $(CHECKS_BUILD)/clock_slew/bcu
 
+# the structure behind the setup false path from scan_in, on the signed-off netlists
+SCAN_IN_CONE = $(or $(PYTHON),python3) scripts/scan_in_cone.py --top $(FLAT_TOP)/layout/final.v \
+	--tile $(FLAT_TILE)/layout/final.v --out $(CHECKS_BUILD)/scan_in_cone
+
 # the final databases default to each configuration's files.odb
 TARGETS_OPTIONS = --tile-report $(FLAT_TILE)/report.json --top-report $(FLAT_TOP)/report.json \
 	$(if $(TARGETS_TILE_DB),--tile-db $(TARGETS_TILE_DB)) $(if $(TARGETS_TOP_DB),--top-db $(TARGETS_TOP_DB))
 LEVEL_TARGETS = openroad -threads 1 -no_init -exit -python scripts/level_targets.py $(TARGETS_OPTIONS)
 
 .PHONY: checks checks-selftest flat-timing flat-timing-selftest level-targets level-targets-selftest clock-slew \
-	clock-slew-selftest
+	clock-slew-selftest scan-in-cone
 
 # every check runs, so the targets' table is there even when the flat run fails
 checks:
 	status=0; \
 	$(FLAT_TIMING) --out $(CHECKS_BUILD)/flat || status=1; \
 	$(LEVEL_TARGETS) --flat $(CHECKS_BUILD)/flat --out $(CHECKS_BUILD)/targets || status=1; \
+	$(SCAN_IN_CONE) || status=1; \
 	exit $$status
 
 checks-selftest: flat-timing-selftest level-targets-selftest clock-slew-selftest
@@ -45,6 +50,9 @@ flat-timing-selftest:
 
 level-targets:
 	$(LEVEL_TARGETS) --flat $(CHECKS_BUILD)/flat --out $(CHECKS_BUILD)/targets
+
+scan-in-cone:
+	$(SCAN_IN_CONE)
 
 level-targets-selftest:
 	$(LEVEL_TARGETS) --out $(CHECKS_BUILD)/targets-selftest --self-test
