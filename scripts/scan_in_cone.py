@@ -385,6 +385,11 @@ def bind(module, tile):
                 names = tile.port_bits(pin)
             elif len(bits) == 1:
                 names = [pin]
+            elif family_of(instance.cell) is None:
+                # a macro's bus (an SRAM's address or data): bits named from the left, as the concatenation or
+                # the range lists them, down to [0]; every pin of such a cell is of unknown direction, so
+                # reaching any of its bits fails the cone
+                names = [f"{pin}[{index}]" for index in reversed(range(len(bits)))]
             else:
                 raise CannotRun(f"{module.path}:{instance.line}: {count(len(bits), 'bit')} on pin {pin} "
                                 f"of {instance.name} ({instance.cell}), which is one bit wide")

@@ -43,6 +43,14 @@ class ScanInConeTest(unittest.TestCase):
         self.assertIn("enters tile[1].u_tile", report)
         self.assertIn("tile[0].u_tile/scan_enable < input3 < scan_enable", report)
 
+    def test_macro_bus_outside_cone_passes(self):
+        code, output = self.check("good_macro_top.v", "good_tile.v")
+        self.assertEqual(code, 0, output)
+        self.assertEqual(self.summary()[-1], "scan-in cone: pass")
+
+    def test_macro_bus_pin(self):
+        self.assertFails("bad_macro_top.v", "good_tile.v", "scan_in[0] FAIL", "u_ram/addr_in[2]")
+
     def test_data_pin(self):
         self.assertFails("bad_d_top.v", "good_tile.v", "scan_in[1] FAIL", "mode_q$_DFF_P_/D")
 
