@@ -355,3 +355,39 @@ mending slew after global routing is the other course. Neither is decided. The s
 min at 3 threads (the step 1,931 s): its repair left setup -47.6 ps on the global route (scan_in[0] into tile
 0, 8 endpoints) and put in 456 hold buffers (hold +15.2 ps against the 20 ps margin). It was not taken on to
 detailed routing.
+
+Rebuild with the setup false path from scan_in
+----------------------------------------------
+
+Flow 503669a makes setup from the scan_in ports a false path in func and mbist (specification, Floorplan and
+clocking, Top; hold stays timed) and adds its structural proof, ``make scan-in-cone``. ``make signoff`` was
+started on the files of that commit with an empty build folder; the run was cut off inside the top's detailed
+routing, and ``make signoff`` was started again on the same folder, where the content stamps kept every stage
+before detailed routing (none of their inputs had changed). The tile's steps ran again in full.
+
+- Tile: SIGNOFF PASS bcu_tile, 28 checks, record 20 of 20 (setup +21.6 ps, hold +6.7 ps, wire 93,284 um),
+  scan-sim-tile, ir-virus-tile and tile-check pass.
+- ``signoff run signoff/bcu.toml --early`` on the top's synthesis netlist: exceptions, constrained and sdc
+  pass with 11 exceptions and 1,090 excepted endpoints (10 and 1,058 in release 1.0's record).
+- Global route (build/top/grt/summary.txt): setup -24.8 ps at SS in func and mbist (TNS -479.9 ps), from
+  the input port out_ready to u_stream_out's output registers (out_data[43] first; every one of the listed
+  paths starts at out_ready); hold +7.4 ps at FF; shift +636.6 ps setup, +9.9 ps hold; flat skew 47.7 ps at
+  SS and 59.6 ps at FF; overflow 0; 53,923 cells (1,540 clock-tree buffers, 10,162 hold buffers, 7.1% SLVT).
+  The route gate at 30 ps passed, and detailed routing started.
+- Detailed route: 0 markers after eight passes (11,736 after the first), 99.6 min at 12 threads, 22.2 GB.
+- ECO round 1 (eco.tcl) on the flow's extraction of that database: it started at setup -25.2 ps, hold
+  -10.0 ps and 50 pins over their slew limit, and its repairs left setup -5.0 ps, hold +5.1 ps and 3 pins;
+  the slew repair on placement estimates then mended 51 pins. It cleared 5,816 wires and routed them again:
+  4,530 markers after the first pass, 0 after 42 passes (76 min from the start of the round). The round's
+  extracted report reads setup -90.1 ps at SS (TNS -602.8 ps), from u_config.cfg_data[1] into tile 7's
+  cfg_data[1] through 13 repeaters, four of them HB1xp67 delay cells that the slew repair took as
+  repeaters; next -86.5 ps, u_sequencer.west_pass[1] into tile 0. Hold +4.4 ps, 23 pins over their slew
+  limit.
+- ECO round 2 (eco_size.tcl) sized 238 cells and estimated setup -64.2 ps before routing its 991 nets again.
+
+``scripts/scan_in_cone.py`` on the routed top's netlist before its ECO (build/top/final.v with the tile's
+view netlist) first stopped at an SRAM's address bus (exit 2, cannot run); with that read (afa6a26) all 16
+scan_in bits pass, each reaching one scan flop's SI through 3 or 4 buffers.
+
+The rest of the ECO, the top's sign-off run, its checks, scan-sim-top, clock-slew and view-check had not
+run when this record was written, and runs/signoff.csv still holds release 1.0's figures for bcu.

@@ -813,3 +813,36 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - clock_handover.rst
+   * - make signoff at 503669a, started in an empty build folder and again after the session ended in the top's detailed route: global route (12 threads)
+     - bcu
+     - 39cf16f
+     - overflow 0; setup from out_ready into u_stream_out's registers; flat skew 47.7 ps SS, 59.6 ps FF; 53,923 cells, 10,162 hold buffers; route gate at 30 ps passed
+     - -24.8
+     - -479.9
+     - 7.4
+     - 0
+     - 
+     - 
+     - clock_handover.rst
+   * - same build, detailed route and final stage
+     - bcu
+     - 39cf16f
+     - 0 markers after eight passes (11,736 after the first), 99.6 min; ECO round 1 starts at setup -25.2 ps, hold -10.0 ps, 50 slew pins on the flow extraction
+     - -25.2
+     - 
+     - -10.0
+     - 0
+     - 0
+     - 
+     - clock_handover.rst
+   * - same build, ECO round 1 (eco.tcl)
+     - bcu
+     - 39cf16f
+     - 5,816 wires routed again, 0 markers after 42 passes; extracted: setup from u_config.cfg_data[1] into tile 7 through HB1xp67 repeaters; 23 slew pins
+     - -90.1
+     - -602.8
+     - 4.4
+     - 
+     - 0
+     - 
+     - clock_handover.rst

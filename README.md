@@ -40,13 +40,16 @@ ps slew limit on their inputs (specification, Clock hand-over; runs/clock_handov
 project's own: `make clock-slew` (every clock-tree pin at SS, TT and FF in each mode on each level's final
 layout) and `make view-check` (every view input check against the flat analysis), both seen to fail on the
 release 1.0 databases. The first ECO round now routes only the nets it clears, and `make signoff` runs
-independent steps side by side and records each step's time. From a clean clone at this flow, the tile was
-rebuilt and passes sign-off's whole run (SIGNOFF PASS bcu_tile, 28 checks, record 20 of 20; setup +21.6 ps,
-hold +6.7 ps) and the clock-slew check (45.2 ps at SS, 81.2 ps behind the port driver before). The top was
-routed in the same clone (0 markers) and, before any ECO round, its flat analysis gives 13.2 ps of slew at the
-tiles' clock pins, flat skew 85.2 ps at SS and 63.3 ps at FF, hold +0.4 ps at FF and setup -51.4 ps at SS on
-one path; the clock-slew check fails on two tree wires that the step after global routing made (110.5 ps at
-SS), whose cause is mended in the flow but not yet rebuilt (runs/clock_handover.rst, signoff/pending). Until
+independent steps side by side and records each step's time. Setup from the scan_in ports is a false path in
+func and mbist (hold stays timed), proved on the netlists by `make scan-in-cone`, part of `make checks`. `make
+signoff` on this flow (503669a, from an empty build folder) passes the tile's steps (SIGNOFF PASS bcu_tile, 28
+checks, record 20 of 20; setup +21.6 ps, hold +6.7 ps) and takes the top past the 30 ps route gate (global
+route: setup -24.8 ps at SS from the out_ready input port, hold +7.4 ps at FF, no overflow) to a detailed
+route with 0 markers. The ECO's first round leaves setup at -90.1 ps on its own extraction
+(u_config.cfg_data[1] into tile 7, through delay cells that its slew repair took as repeaters) and hold at
++4.4 ps; the later rounds were still running when this was written. The top's sign-off run, its checks,
+scan-sim-top, clock-slew and view-check have not run on this flow, so runs/signoff.csv still holds release
+1.0's figures for bcu, which this flow has not reproduced (runs/clock_handover.rst, signoff/pending). Until
 release 1.1 is signed off, the release figures below are those of release 1.0 and its flat ECO round.
 
 ## Targets and results
