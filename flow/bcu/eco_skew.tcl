@@ -262,8 +262,12 @@ dict for {name arrival} $arrival_of {
     set worst $moved_to
   }
 }
-utl::info FLW 975 [format "%d buffers, %d registers moved, %d left; earliest now about %.1f ps, skew about %.1f ps" \
-  $added $moved [llength $kept] $worst [expr { $latest - min($worst, $threshold) }]]
+if { $worst eq "" } {
+  utl::info FLW 975 "0 buffers, 0 registers moved"
+} else {
+  utl::info FLW 975 [format "%d buffers, %d registers moved, %d left; earliest now about %.1f ps, skew about %.1f ps" \
+    $added $moved [llength $kept] $worst [expr { $latest - min($worst, $threshold) }]]
+}
 eco_report "after the buffers (wire estimates)"
 # a trial (ECO_TRIAL=1) stops here, having written nothing
 if { [env_var_equals ECO_TRIAL 1] } {
