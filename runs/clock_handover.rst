@@ -383,11 +383,28 @@ before detailed routing (none of their inputs had changed). The tile's steps ran
   cfg_data[1] through 13 repeaters, four of them HB1xp67 delay cells that the slew repair took as
   repeaters; next -86.5 ps, u_sequencer.west_pass[1] into tile 0. Hold +4.4 ps, 23 pins over their slew
   limit.
-- ECO round 2 (eco_size.tcl) sized 238 cells and estimated setup -64.2 ps before routing its 991 nets again.
+- ECO round 2 (eco_size.tcl) sized 238 cells (estimate -64.2 ps) and routed its 991 nets again; its
+  extraction reads setup -56.1 ps, hold +4.4 ps, 19 pins over their slew limit.
+- ECO round 3 (eco_skew.tcl): the top's registers spread 79.3 ps (786.0 to 865.3 ps at SS), under the 90 ps
+  target, so no register was before the threshold. The round then stopped on its own summary line
+  (formatting an empty earliest arrival) and ``make signoff`` failed at eco_round3.odb; with that mended
+  (9faefc6), it writes the database unchanged, and ``make signoff`` was started again on the same folder
+  (content stamps kept rounds 1 and 2; the tile's steps ran again and passed).
+- Flat analysis of round 3's result (each tile as its netlist and SPEF, the flow's one extraction at both
+  corners; build/top/eco_flat/flat): setup -36.9 ps at SS (TNS -829.3 ps), u_sequencer.west_pass[1] into
+  tile 0's slice[0].pass[1], then u_config.cfg_data[1] into tile 7 (-35.2 ps) and in_data[46] into
+  u_stream_in (-34.2 ps); hold -0.4 ps at FF, tile 1's east_residue[20] into u_output_buffer.wdata[52];
+  flat skew 72.0 ps at SS and 48.6 ps at FF, 20.6 ps in each tile. Two tree pins are over the 75 ps clock
+  slew limit at SS: clksplit_90/A 182.6 ps and clksplit_grt_10/A 127.2 ps.
+- ECO round 4 (eco_flat.tcl) found no tile input pin under its hold margin and no check value to raise, and
+  wrote the database unchanged; 3 endpoints are left to the last round.
 
-``scripts/scan_in_cone.py`` on the routed top's netlist before its ECO (build/top/final.v with the tile's
-view netlist) first stopped at an SRAM's address bus (exit 2, cannot run); with that read (afa6a26) all 16
-scan_in bits pass, each reaching one scan flop's SI through 3 or 4 buffers.
+The two clock-slew misses come from the step after global routing (mend_tree_slew in clock_tree.tcl). Its
+log shows clksplit_90/A at 13.9 ps, then 181.1 ps and 178.3 ps in its second and third passes, with its
+wire split in the second: halving the wire did not lower that pin's slew, so wire length alone is not the
+cause, and the third pass splits clksplit_90's and clksplit_grt_10's wires with no estimate after it. The
+cause has not been found further.
 
-The rest of the ECO, the top's sign-off run, its checks, scan-sim-top, clock-slew and view-check had not
-run when this record was written, and runs/signoff.csv still holds release 1.0's figures for bcu.
+The last ECO round, the top's sign-off run, its checks, scan-sim-top, clock-slew and view-check had not
+run on this flow when this record was written, and runs/signoff.csv still holds release 1.0's figures for
+bcu.

@@ -846,3 +846,25 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0
      - 
      - clock_handover.rst
+   * - same build, ECO round 2 (eco_size.tcl)
+     - bcu
+     - 39cf16f
+     - 238 cells sized, 991 nets routed again; 19 slew pins
+     - -56.1
+     - 
+     - 4.4
+     - 
+     - 0
+     - 
+     - clock_handover.rst
+   * - same build, ECO rounds 3 and 4 (make signoff again after 9faefc6), flat analysis of round 3's result
+     - bcu
+     - 39cf16f
+     - both rounds wrote the database unchanged; flat: setup from u_sequencer into tile 0 at SS, hold -0.4 ps at FF; flat skew 72.0 ps SS, 48.6 ps FF; clock slew 182.6 ps at clksplit_90/A
+     - -36.9
+     - -829.3
+     - -0.4
+     - 
+     - 
+     - 
+     - clock_handover.rst

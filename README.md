@@ -46,11 +46,14 @@ signoff` on this flow (503669a, from an empty build folder) passes the tile's st
 checks, record 20 of 20; setup +21.6 ps, hold +6.7 ps) and takes the top past the 30 ps route gate (global
 route: setup -24.8 ps at SS from the out_ready input port, hold +7.4 ps at FF, no overflow) to a detailed
 route with 0 markers. The ECO's first round leaves setup at -90.1 ps on its own extraction
-(u_config.cfg_data[1] into tile 7, through delay cells that its slew repair took as repeaters) and hold at
-+4.4 ps; the later rounds were still running when this was written. The top's sign-off run, its checks,
-scan-sim-top, clock-slew and view-check have not run on this flow, so runs/signoff.csv still holds release
-1.0's figures for bcu, which this flow has not reproduced (runs/clock_handover.rst, signoff/pending). Until
-release 1.1 is signed off, the release figures below are those of release 1.0 and its flat ECO round.
+(u_config.cfg_data[1] into tile 7, through delay cells that its slew repair took as repeaters) and the second
+-56.1 ps; the third and fourth found nothing to do. On the flat analysis of that database setup misses by 36.9
+ps at SS (u_sequencer into tile 0) and hold by 0.4 ps at FF, and two clock-tree pins made by the step after
+global routing are over the 75 ps clock slew limit (clksplit_90/A 182.6 ps at SS). The last ECO round, the
+top's sign-off run, its checks, scan-sim-top, clock-slew and view-check have not run on this flow, so
+runs/signoff.csv still holds release 1.0's figures for bcu, which this flow has not reproduced
+(runs/clock_handover.rst, signoff/pending). Until release 1.1 is signed off, the release figures below are
+those of release 1.0 and its flat ECO round.
 
 ## Targets and results
 
