@@ -399,11 +399,15 @@ before detailed routing (none of their inputs had changed). The tile's steps ran
 - ECO round 4 (eco_flat.tcl) found no tile input pin under its hold margin and no check value to raise, and
   wrote the database unchanged; 3 endpoints are left to the last round.
 
-The two clock-slew misses come from the step after global routing (mend_tree_slew in clock_tree.tcl). Its
-log shows clksplit_90/A at 13.9 ps, then 181.1 ps and 178.3 ps in its second and third passes, with its
-wire split in the second: halving the wire did not lower that pin's slew, so wire length alone is not the
-cause, and the third pass splits clksplit_90's and clksplit_grt_10's wires with no estimate after it. The
-cause has not been found further.
+The two clock-slew misses come from the step after global routing (mend_tree_slew in clock_tree.tcl). Its log
+shows clksplit_90/A at 13.9 ps, then 181.1 ps and 178.3 ps in its second and third passes, with its wire split
+in the second, and the third pass splits clksplit_90's and clksplit_grt_10's wires with no estimate after it.
+Read from round 4's database: clksplit_90 (at 214.9, 442.0 um) is driven by clksplit_grt_12 at (215.8, 375.6
+um), and clksplit_grt_10 (198.4, 442.0 um) by clksplit_grt_13 (202.3, 375.6 um); tile 5 spans y 378.0 to 439.8
+um (x 157.7 to 281.2 um) between them. The step places a split buffer halfway along the straight line from
+driver to pin, which here falls inside tile 5, so legalisation puts it on the tile's south edge, and the net
+still crosses or skirts the tile: the split does not shorten it. A split that follows the net's route round a
+block, or a tree that does not cross a tile, is the mend; neither has been written or run.
 
 The last ECO round, the top's sign-off run, its checks, scan-sim-top, clock-slew and view-check had not
 run on this flow when this record was written, and runs/signoff.csv still holds release 1.0's figures for
