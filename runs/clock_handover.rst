@@ -409,6 +409,19 @@ driver to pin, which here falls inside tile 5, so legalisation puts it on the ti
 still crosses or skirts the tile: the split does not shorten it. A split that follows the net's route round a
 block, or a tree that does not cross a tile, is the mend; neither has been written or run.
 
-The last ECO round, the top's sign-off run, its checks, scan-sim-top, clock-slew and view-check had not
-run on this flow when this record was written, and runs/signoff.csv still holds release 1.0's figures for
-bcu.
+- ECO round 5 (eco_vt.tcl): 62 cells given a faster flavour, none a slower one; on its extraction setup +3.6
+  ps, hold +4.4 ps. The stage report of the ECO's result (build/top/eco/summary.txt) reads setup -13.7 ps at
+  SS in func and mbist (TNS -104.0 ps), +183.9 ps at FF, hold +4.4 ps at FF and +9.0 ps at SS, shift +663.9 ps
+  setup, flat skew 79.3 ps at SS and 51.1 ps at FF; 54,159 cells, 7.2% SLVT.
+- make signoff's later steps on it: top-eco, top-check, top-power-check, handoff-top and ir-virus-top pass
+  (VDD 1.851%, VSS 1.744% of 0.7 V with the tile's drop, at 1.25 times 315.5 mW of virus power).
+- Sign-off's run of bcu (signoff-top, partial when read): lock, size, equiv, structure, bench, design,
+  coverage, frozen, placement, parasitics, corners, grid, rtl, gatesim, power, macros, exceptions,
+  constrained, clocks, sdc, mutants, lvs, ir and routing pass; three fail. slack: setup -13.7 ps at SS in func
+  and mbist, out_ready to u_stream_out.out_data[32], 13 of 19,760 endpoints, 104 ps in all. electrical: 19
+  pins over their slew limit at SS (6 at TT, 4 at FF), all tile input pins, worst
+  tile[7].u_tile/west_residue[18] 106.6 ps against 75 ps. crossings: the 16 scan_in bits into the tiles'
+  scan_in pins, which the setup false path makes asynchronous to the check, had no [[crossing]] entry;
+  signoff/bcu.toml now lists them with their reason (scheme other, func and mbist). The rest of the run (drc
+  and the checks after it), make checks, scan-sim-top, clock-slew and view-check had not reported when this
+  was written; runs/signoff.csv still holds release 1.0's figures for bcu.

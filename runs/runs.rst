@@ -868,3 +868,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - clock_handover.rst
+   * - same build, ECO round 5 (eco_vt.tcl) and make signoff's top steps; sign-off run of bcu partial when read
+     - bcu
+     - 39cf16f
+     - 62 cells faster; top-check, top-power-check, handoff-top, ir-virus-top pass; signoff fails slack, electrical (19 tile pins over 75 ps slew, 106.6 ps) and crossings (scan_in unlisted)
+     - -13.7
+     - -104.0
+     - 4.4
+     - 
+     - 
+     - 
+     - clock_handover.rst

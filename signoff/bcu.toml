@@ -73,6 +73,13 @@ reason = "test_mode bypasses the reset synchroniser, so that scan patterns contr
 
 [[crossing]]
 scheme = "other"
+from = ["scan_in"]
+to = ["tile[*].u_tile.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_in reaches only the scan-data (SI) inputs of scan flops, whose scan_enable is 0 in func and mbist, so no register takes it there; setup from scan_in is a false path in those modes (make scan-in-cone proves the structure on the netlists) and its hold check stays. In shift it is timed against clk."
+
+[[crossing]]
+scheme = "other"
 from = ["trst_n"]
 reason = "trst_n clears the TAP's flops asynchronously. tms is held high while it rises, as IEEE 1149.1 recommends, so every cleared flop's next state equals its cleared value and a release close to a tck edge changes nothing."
 

@@ -45,15 +45,17 @@ func and mbist (hold stays timed), proved on the netlists by `make scan-in-cone`
 signoff` on this flow (503669a, from an empty build folder) passes the tile's steps (SIGNOFF PASS bcu_tile, 28
 checks, record 20 of 20; setup +21.6 ps, hold +6.7 ps) and takes the top past the 30 ps route gate (global
 route: setup -24.8 ps at SS from the out_ready input port, hold +7.4 ps at FF, no overflow) to a detailed
-route with 0 markers. The ECO's first round leaves setup at -90.1 ps on its own extraction
-(u_config.cfg_data[1] into tile 7, through delay cells that its slew repair took as repeaters) and the second
--56.1 ps; the third and fourth found nothing to do. On the flat analysis of that database setup misses by 36.9
-ps at SS (u_sequencer into tile 0) and hold by 0.4 ps at FF, and two clock-tree pins made by the step after
-global routing are over the 75 ps clock slew limit (clksplit_90/A 182.6 ps at SS). The last ECO round, the
-top's sign-off run, its checks, scan-sim-top, clock-slew and view-check have not run on this flow, so
-runs/signoff.csv still holds release 1.0's figures for bcu, which this flow has not reproduced
-(runs/clock_handover.rst, signoff/pending). Until release 1.1 is signed off, the release figures below are
-those of release 1.0 and its flat ECO round.
+route with 0 markers. The ECO's five rounds (flow 9faefc6) end at setup -13.7 ps at SS on the flow's
+extraction (out_ready into u_stream_out), hold +4.4 ps at FF, flat skew 79.3 ps. On that database make
+signoff's top-check, top-power-check, handoff-top and ir-virus-top pass (1.851% VDD, 1.744% VSS with the
+tile's drop), and sign-off's run of bcu fails three checks: slack (setup -13.7 ps at SS, 13 endpoints from
+out_ready, TNS -104 ps), electrical (19 tile input pins over their 75 ps slew limit at SS, worst 106.6 ps at
+tile 7's west_residue[18]) and crossings (the 16 scan_in bits, which bcu.toml now lists with their reason);
+the flat analysis also misses setup by 36.9 ps at SS and hold by 0.4 ps at FF, and two clock-tree pins made by
+the step after global routing are over the 75 ps clock slew limit (clksplit_90/A 182.6 ps at SS). bcu is not
+signed off on this flow, and runs/signoff.csv holds release 1.0's figures for bcu, which this flow has not
+reproduced (runs/clock_handover.rst, signoff/pending). Until release 1.1 is signed off, the release figures
+below are those of release 1.0 and its flat ECO round.
 
 ## Targets and results
 
