@@ -422,6 +422,8 @@ block, or a tree that does not cross a tile, is the mend; neither has been writt
   pins over their slew limit at SS (6 at TT, 4 at FF), all tile input pins, worst
   tile[7].u_tile/west_residue[18] 106.6 ps against 75 ps. crossings: the 16 scan_in bits into the tiles'
   scan_in pins, which the setup false path makes asynchronous to the check, had no [[crossing]] entry;
-  signoff/bcu.toml now lists them with their reason (scheme other, func and mbist). The rest of the run (drc
-  and the checks after it), make checks, scan-sim-top, clock-slew and view-check had not reported when this
-  was written; runs/signoff.csv still holds release 1.0's figures for bcu.
+  signoff/bcu.toml now lists them with their reason (scheme other, func and mbist). signoff run --only
+  crossings (its own --out) on the same database then passes, 11 of 11, with scan_in among the entries listed
+  and not verified. The rest of the run (drc and the checks after it), make checks, scan-sim-top, clock-slew
+  and view-check had not reported when this was written; runs/signoff.csv still holds release 1.0's figures
+  for bcu.
