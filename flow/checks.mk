@@ -24,13 +24,18 @@ CLOCK_SLEW_TOP = $(CLOCK_SLEW) --level bcu --signoff $(FLAT_TOP) --views $(CLOCK
 SCAN_IN_CONE = $(or $(PYTHON),python3) scripts/scan_in_cone.py --top $(FLAT_TOP)/layout/final.v \
 	--tile $(FLAT_TILE)/layout/final.v --out $(CHECKS_BUILD)/scan_in_cone
 
+# out_ready has 375 ps input delay, so it may feed only beats[1:0], beat_read and out_valid of u_stream_out
+OUT_READY_FANOUT = $(or $(PYTHON),python3) scripts/port_fanout.py --netlist $(FLAT_TOP)/layout/final.v \
+	--netlist $(FLAT_TILE)/layout/final.v --top-module bcu --port out_ready --max-registers 4 \
+	--out $(CHECKS_BUILD)/out_ready_fanout
+
 # the final databases default to each configuration's files.odb
 TARGETS_OPTIONS = --tile-report $(FLAT_TILE)/report.json --top-report $(FLAT_TOP)/report.json \
 	$(if $(TARGETS_TILE_DB),--tile-db $(TARGETS_TILE_DB)) $(if $(TARGETS_TOP_DB),--top-db $(TARGETS_TOP_DB))
 LEVEL_TARGETS = openroad -threads 1 -no_init -exit -python scripts/level_targets.py $(TARGETS_OPTIONS)
 
 .PHONY: checks checks-selftest flat-timing flat-timing-selftest level-targets level-targets-selftest clock-slew \
-	clock-slew-selftest scan-in-cone
+	clock-slew-selftest scan-in-cone out-ready-fanout
 
 # every check runs, so the targets' table is there even when the flat run fails
 checks:
@@ -38,6 +43,7 @@ checks:
 	$(FLAT_TIMING) --out $(CHECKS_BUILD)/flat || status=1; \
 	$(LEVEL_TARGETS) --flat $(CHECKS_BUILD)/flat --out $(CHECKS_BUILD)/targets || status=1; \
 	$(SCAN_IN_CONE) || status=1; \
+	$(OUT_READY_FANOUT) || status=1; \
 	exit $$status
 
 checks-selftest: flat-timing-selftest level-targets-selftest clock-slew-selftest
@@ -53,6 +59,9 @@ level-targets:
 
 scan-in-cone:
 	$(SCAN_IN_CONE)
+
+out-ready-fanout:
+	$(OUT_READY_FANOUT)
 
 level-targets-selftest:
 	$(LEVEL_TARGETS) --out $(CHECKS_BUILD)/targets-selftest --self-test

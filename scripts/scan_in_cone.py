@@ -376,12 +376,14 @@ def read_netlist(path):
 
 # connectivity
 
-def bind(module, tile):
+def bind(module, tile=None):
+    # without the tile's netlist a tile instance is bound like a macro
     for instance in module.instances.values():
+        tiled = tile is not None and instance.cell == TILE
         for pin, bits in instance.connections:
             if not bits:
                 continue
-            if instance.cell == TILE and pin not in tile.directions:
+            if tiled and pin not in tile.directions:
                 names = tile.port_bits(pin)
             elif len(bits) == 1:
                 names = [pin]
@@ -398,7 +400,7 @@ def bind(module, tile):
                                 f"of {instance.name}, which {TILE} declares {len(names)} bits wide")
             for name, bit in zip(names, bits):
                 instance.pins[name] = bit
-        if instance.cell == TILE:
+        if tiled:
             for pin in instance.pins:
                 if pin not in tile.directions:
                     raise CannotRun(f"{module.path}:{instance.line}: {instance.name} connects {pin}, "

@@ -69,6 +69,7 @@ module bcu_stream_out
   logic [1:0]         read_slot;
   logic               pop;
   logic               load;
+  logic               fill;
   logic               half;
   logic [ENTRY_W-1:0] head;
 
@@ -81,9 +82,23 @@ module bcu_stream_out
     end
   end
 
+  // two beat registers sent in turn, filled while one is free. out_ready has too little of the cycle left to
+  // enable 129 registers, so it reaches only the count, the send pointer and out_valid
+  logic [128:0] beat_zero;
+  logic [128:0] beat_one;
+  logic [128:0] next_beat;
+  logic         beat_write;
+  logic         beat_read;
+  logic [1:0]   beats;
+  logic [1:0]   beats_next;
+  logic         take;
+
   assign head = entry[read_slot];
-  assign load = !out_valid || out_ready;
-  assign pop = load && held != 3'd0 && half;
+  assign load = beats != 2'd2;
+  assign fill = load && held != 3'd0;
+  assign pop = fill && half;
+  assign take = out_valid && out_ready;
+  assign beats_next = beats + 2'(fill) - 2'(take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,8 +107,10 @@ module bcu_stream_out
       held <= 3'd0;
       in_flight <= 3'd0;
       half <= 1'b0;
+      beat_write <= 1'b0;
+      beat_read <= 1'b0;
+      beats <= 2'd0;
       out_valid <= 1'b0;
-      out_last <= 1'b0;
     end else begin
       if (read_valid) begin
         write_slot <= write_slot == 2'(DEPTH - 1) ? 2'd0 : write_slot + 2'd1;
@@ -103,24 +120,37 @@ module bcu_stream_out
       end
       held <= held + 3'(read_valid) - 3'(pop);
       in_flight <= in_flight + 3'(read_req) - 3'(read_valid);
-      if (load) begin
-        out_valid <= held != 3'd0;
-        out_last <= held != 3'd0 && half && head[ENTRY_W-1];
-        if (held != 3'd0) begin
-          half <= !half;
-        end
+      if (fill) begin
+        half <= !half;
+        beat_write <= !beat_write;
       end
+      if (take) begin
+        beat_read <= !beat_read;
+      end
+      beats <= beats_next;
+      out_valid <= beats_next != 2'd0;
     end
   end
 
-  // beats: limbs 8k to 8k+3 first, then 8k+4 to 8k+7
-  always_ff @(posedge clk) begin
-    if (load && held != 3'd0) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        out_data[32 * lane +: 32] <= {4'd0, head[RES_W * (4 * 32'(half) + lane) +: RES_W]};
-      end
+  // beats: limbs 8k to 8k+3 first, then 8k+4 to 8k+7; the last flag on the second beat of a block's last row
+  always_comb begin
+    next_beat[128] = half && head[ENTRY_W-1];
+    for (int lane = 0; lane < 4; lane++) begin
+      next_beat[32 * lane +: 32] = {4'd0, head[RES_W * (4 * 32'(half) + lane) +: RES_W]};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (fill && !beat_write) begin
+      beat_zero <= next_beat;
+    end
+    if (fill && beat_write) begin
+      beat_one <= next_beat;
+    end
+  end
+
+  assign out_data = beat_read ? beat_one[127:0] : beat_zero[127:0];
+  assign out_last = out_valid && (beat_read ? beat_one[128] : beat_zero[128]);
 
   assign idle = held == 3'd0 && in_flight == 3'd0 && !out_valid;
 
