@@ -323,13 +323,14 @@ $(TOP_BUILD)/eco_round3.odb: $(TOP_BUILD)/eco_round2.odb $(TOP_STAMPS)/eco_skew.
 	$(TOP_ORFS) FLOW_VARIANT=eco_skew do-6_report
 	cp $(TOP_ECO_SKEW_RESULTS)/6_final.odb $@
 
-# fourth round in the variant "eco_flat": paths into the tiles judged as the flat analysis times them. The
-# flat analysis of the skew round's netlist and SPEF with the tile's (scripts/flat_timing.py --pin-slacks)
-# gives the worst slack through every tile input pin; where the tile's view reads more, the round raises
-# that pin's check value to the flat slack (flat_checks.tcl, which the last round reads too), and gives a
-# tile input pin under ECO_FLAT_HOLD_MARGIN a delay cell (ECO_FLAT_CELLS by rising delay) if its setup keeps
-# ECO_FLAT_SETUP_MARGIN (ps); only the new cells and their nets are placed and routed. The flow's one
-# extraction serves both corners of the flat analysis, as it serves the rounds.
+# fourth round in the variant "eco_flat": paths into and out of the tiles judged as the flat analysis times
+# them. The flat analysis of the skew round's netlist and SPEF with the tile's (scripts/flat_timing.py
+# --pin-slacks) gives the worst slack through every tile pin; where the tile's view reads more, the round
+# moves that pin's check value or clock-to-output delay to the flat slack (flat_checks.tcl, which the last
+# round reads too), and gives a tile input pin, or the endpoint of a path from a tile output pin, under
+# ECO_FLAT_HOLD_MARGIN a delay cell (ECO_FLAT_CELLS by rising delay) if its setup keeps ECO_FLAT_SETUP_MARGIN
+# (ps); only the new cells and their nets are placed and routed. The flow's one extraction serves both
+# corners of the flat analysis, as it serves the rounds.
 TOP_ECO_FLAT_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_flat
 TOP_ECO_FLAT_INPUTS = $(TOP_BUILD)/eco_flat
 TOP_ECO_FLAT_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_SKEW_RESULTS)/6_final.spef) \

@@ -38,7 +38,7 @@ SRAMS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_256x256")
 HELD_GATE = re.compile(r'(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
 
 PATHS_SHOWN = 50
-# the checks whose slack through each tile input pin every corner gives (--pin-slacks)
+# the checks whose slack through each tile pin every corner gives (--pin-slacks)
 PIN_CHECKS = {"SS": "setup hold", "TT": "setup hold", "FF": "setup hold"}
 SESSION_HOURS = 3
 
@@ -244,8 +244,8 @@ def read_session(folder, log, code):
             elif key == "clock_slew":
                 clock, region, slew, pin = words[1:5]
                 result["clock_slew"].append({"clock": clock, "region": region, "slew": float(slew), "pin": pin})
-            elif key == "pin_slacks":
-                result["pin_slacks"] = int(words[1])
+            elif key in ("pin_slacks", "output_pin_slacks"):
+                result[key] = int(words[1])
             elif key == "budget_reference":
                 result["budget_references"][words[1]] = words[2]
             elif key in ("setup_path", "hold_path"):
@@ -405,8 +405,9 @@ def check(args):
 
 
 def merge_pin_slacks(args, results):
-    """The worst slack over the modes through each tile input pin, by check, data edge and corner, in
-    pin_slacks.txt: 'pin check edge corner slack' in ps, 'none' where no constrained path passes."""
+    """The worst slack over the modes through each tile input and output pin, by check, data edge at the pin
+    and corner, in pin_slacks.txt: 'pin check edge corner slack' in ps, 'none' where no constrained path
+    passes."""
     merged = {}
     for (mode, corner), result in results.items():
         path = Path(result["folder"]) / "pin_slacks.txt"
@@ -415,6 +416,8 @@ def merge_pin_slacks(args, results):
         lines = path.read_text().splitlines()
         if len(lines) != result.get("pin_slacks", -1) or not lines:
             raise CannotRun(f"{path} holds {len(lines)} lines, the session wrote {result.get('pin_slacks')}")
+        if not result.get("output_pin_slacks"):
+            raise CannotRun(f"{path} holds no slack through a tile output pin")
         for line in lines:
             words = line.split()
             if len(words) != 4 or words[1] not in ("setup", "hold") or words[2] not in ("rise", "fall"):
@@ -429,7 +432,7 @@ def merge_pin_slacks(args, results):
     rows = [f"{pin} {check} {edge} {corner} {'none' if slack is None else f'{slack:.1f}'}"
             for (pin, check, edge, corner), slack in sorted(merged.items())]
     (args.out / "pin_slacks.txt").write_text("\n".join(rows) + "\n")
-    print(f"pin slacks of {count(len({key[0] for key in merged}), 'tile input pin')} in {args.out / 'pin_slacks.txt'}")
+    print(f"pin slacks of {count(len({key[0] for key in merged}), 'tile pin')} in {args.out / 'pin_slacks.txt'}")
 
 
 # bad inputs, each of which must fail
@@ -532,7 +535,7 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="threads of each session")
     parser.add_argument("--self-test", action="store_true", help="run the bad inputs instead, each of which must fail")
     parser.add_argument("--pin-slacks", action="store_true",
-                        help="also write the worst slack through each tile input pin (pin_slacks.txt), for the ECO")
+                        help="also write the worst slack through each tile pin (pin_slacks.txt), for the ECO")
     args = parser.parse_args()
     args.corners_given = args.corners is not None
     args.corners = args.corners or list(CORNERS)

@@ -221,26 +221,63 @@ dict for {key value} $worst_slew {
   figure clock_slew {*}$key [format %.1f [lindex $value 0]] [lindex $value 1]
 }
 
-# worst slack through each input pin of every tile, by data edge, for the checks in FLAT_PIN_CHECKS
+# worst slack through each pin of every tile, by data edge at the pin, for the checks in FLAT_PIN_CHECKS
 # (FLAT_PIN_SLACKS=1): the ECO's flat round compares them with what the tile's view gives at the same pin.
-# Every path through a tile's input pin passes one of the leaf pins that the pin's net reaches inside the
-# tile, and those pins have no other fan-in, so the pin's slack is the least of theirs (vertex slacks of
-# the timing update; a path search a pin took about half a second a pin and edge at this size)
+# A pin's slack is the least of its leaf loads' vertex slacks, since every path through the pin passes one
+# of them and they have no other driver. An input pin's loads are inside the tile; an output pin's are the
+# top's pins and output ports on its net and the leaf pins behind another tile's input pin there. A path
+# search took about half a second a pin and edge at this size.
 if {[info exists ::env(FLAT_PIN_SLACKS)] && $::env(FLAT_PIN_SLACKS) eq "1"} {
   stage pin_slacks
+
+  # a bus bit's net is found by its plain name, a scalar's either way
+  proc inner_net {name} {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} { set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {[llength $net] != 1} { error "no net $name inside the tile for its pin" }
+    return $net
+  }
+
+  proc leaf_loads {net} {
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} { lappend loads $load }
+    }
+    return $loads
+  }
+
+  proc outer_loads {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL"} { return {} }
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[get_property $load direction] ne "input"} continue
+      if {[get_property $load is_hierarchical]} {
+        lappend loads {*}[leaf_loads [inner_net [get_full_name $load]]]
+      } else {
+        lappend loads $load
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} { lappend loads $port }
+    }
+    return $loads
+  }
+
   set writer [open $out/pin_slacks.txt w]
   set written 0
+  set written_outputs 0
   foreach tile $tiles {
     set cell [get_cells [string map {[ \\[ ] \\]} $tile]]
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach pin [get_pins -of_objects $cell] {
       set name [get_full_name $pin]
-      # a bus bit's net is found by its plain name, a scalar's either way
-      set net [get_nets -quiet $name]
-      if {[llength $net] != 1} { set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]] }
-      if {[llength $net] != 1} { error "no net $name inside the tile for its input pin" }
-      set loads {}
-      foreach load [get_pins -quiet -of_objects $net] {
-        if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} { lappend loads $load }
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        set loads [leaf_loads [inner_net $name]]
+      } elseif {$direction eq "output"} {
+        set loads [outer_loads $pin]
+      } else {
+        continue
       }
       foreach {side word} {max setup min hold} {
         if {$word ni $::env(FLAT_PIN_CHECKS)} continue
@@ -257,12 +294,14 @@ if {[info exists ::env(FLAT_PIN_SLACKS)] && $::env(FLAT_PIN_SLACKS) eq "1"} {
           }
           puts $writer "$name $word $rf [expr {$worst eq "" ? "none" : [format %.1f $worst]}]"
           incr written
+          if {$direction eq "output"} { incr written_outputs }
         }
       }
     }
   }
   close $writer
   figure pin_slacks $written
+  figure output_pin_slacks $written_outputs
 }
 
 figure done

@@ -1,25 +1,15 @@
 # Fourth ECO round on the routed top, run by ORFS in the variant "eco_flat" from the skew round's final
-# database: paths into the tiles are judged as the flat analysis times them, and the tile input pins whose
-# flat hold slack is under its margin get a delay cell in front of them. Writes 6_1_fill.odb and .sdc, from
-# which the stock final report and GDS follow, and flat_checks.tcl, which the last round reads too.
-#
-# Why: the tile's timing views hold one setup and one hold value a pin, which write_timing_model
-# characterises at an ideal clock edge on the tile's clock pin and without the constraints' on-chip
-# variation derates (it ignores set_timing_derate: a late derate of 2.0 left the fast view unchanged). At
-# the top, tile 2's clock pin sees 154.5 ps of clock slew at FF, and the flat analysis (both netlists, the
-# tile's SPEF in each instance) read hold -9.0 ps at FF into tile 2 where the views read +2.1 ps; at its
-# worst pin the view's hold value is about 20 ps under what the flat path asks. Views written at the top's
-# clock-pin slew would change the views that the top is built on, and no view carries the derates.
-#
-# How: the flat analysis of this round's input (scripts/flat_timing.py --pin-slacks, on the round's netlist
-# and SPEF and the tile's) gives the worst slack through every tile input pin, by check, data edge and
-# corner. Where the view's slack at a pin is above the flat one, the pin's check value in this session is
-# raised by the difference (set_assigned_check), so that the view's slack equals the flat slack there; the
-# same assignments go to flat_checks.tcl. A tile pin whose hold slack is then under ECO_FLAT_HOLD_MARGIN
-# gets a delay cell at the pin (the first of ECO_FLAT_CELLS whose delay covers the need, up to three in a
-# row), if its setup slack, judged the same way, keeps ECO_FLAT_SETUP_MARGIN. Delays are measured on wire
-# estimates before and after the cell and added to the SPEF's slack, as in the skew round. Only the new
-# cells and their nets are placed and routed.
+# database. The tile's views are characterised at an ideal edge on the tile's clock pin and without the
+# on-chip variation derates, so they can be more lenient than the flat analysis (hold -9.0 ps flat into tile
+# 2 at FF where the views read +2.1 ps). Views written at the top's clock-pin slew would change the views
+# that the top was built on, so the views are corrected in this session instead. Where a view's slack through
+# a tile pin is above the worst flat slack (scripts/flat_timing.py --pin-slacks, by check, data edge and
+# corner), the difference is taken off through the pin's check value at an input (set_assigned_check) or the
+# clock-to-output delay at an output (set_assigned_delay), and the same commands go to flat_checks.tcl for
+# the last round. Then every tile input pin under ECO_FLAT_HOLD_MARGIN, and every hold endpoint under it whose
+# path starts at a tile output pin, gets up to three delay cells of ECO_FLAT_CELLS in front of it if setup
+# keeps ECO_FLAT_SETUP_MARGIN. Delays are judged on wire estimates, and only the new cells and their nets are
+# placed and routed. Writes 6_1_fill.odb and .sdc.
 utl::set_metrics_stage "eco_flat__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -60,6 +50,7 @@ proc find_pin { name } {
 }
 
 # the worst path through a pin by check, data edge and corner: slack and check value in ps, the endpoint
+# and the startpoint
 proc view_path { pin check rf corner } {
   set ends [find_timing_paths -path_delay [dict get {hold min setup max} $check] -${rf}_through $pin \
     -corner $corner -group_path_count 1 -endpoint_path_count 1]
@@ -67,7 +58,24 @@ proc view_path { pin check rf corner } {
     return {}
   }
   set path_end [lindex $ends 0]
-  return [list [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end margin]] [$path_end pin]]
+  return [list [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end margin]] [$path_end pin] \
+    [get_property $path_end startpoint]]
+}
+
+# a tile's clock-to-output delay by data edge, corner and side (min or max), in ps
+proc arc_delay { clock_pin pin rf corner side } {
+  set delays {}
+  foreach edge [get_timing_edges -from $clock_pin -to $pin] {
+    foreach arc [$edge timing_arcs] {
+      if { [$arc to_edge_name] eq $rf } {
+        lappend delays [sta::time_sta_ui [$edge arc_delay $arc [sta::find_scene $corner] $side]]
+      }
+    }
+  }
+  if { [llength $delays] != 1 } {
+    error "eco_flat.tcl: [llength $delays] $rf arcs from [get_full_name $clock_pin] to [get_full_name $pin]"
+  }
+  return [lindex $delays 0]
 }
 
 # the flat figures
@@ -97,9 +105,10 @@ if { !$read_slacks } {
 utl::info FLW 968 "$read_slacks flat slacks read, [dict size $flat] pins with one under $flat_window ps"
 
 eco_report "start (SPEF)"
-# where the view is above the flat slack, the pin's check value is raised by the difference
+# where the view is above the flat slack, an input pin's check value is raised by the difference and an
+# output pin's clock-to-output delay is moved by it (down for hold, up for setup)
 set checks [open $::env(RESULTS_DIR)/flat_checks.tcl w]
-puts $checks "# generated by flow/bcu/eco_flat.tcl: tile input pins' check values raised to the flat analysis's slack"
+puts $checks "# generated by flow/bcu/eco_flat.tcl: tile pins' check values and clock-to-output delays moved to the flat analysis's slack"
 puts $checks {proc flat_pin { name } {
   set pin [get_pins -quiet $name]
   if { [llength $pin] != 1 } {
@@ -110,32 +119,46 @@ puts $checks {proc flat_pin { name } {
   }
   return $pin
 }}
-set assigned 0
 set largest 0
 set largest_at ""
 set assigned_value [dict create]
+set assigned_delay [dict create]
+set unstarted {}
 dict for {name entries} $flat {
   set pin [find_pin $name]
   set cell [get_cells -of_objects $pin]
   set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
+  set output [expr { [get_property $pin direction] eq "output" }]
   dict for {key flat_slack} $entries {
     lassign $key check rf corner
     set found [view_path $pin $check $rf $corner]
     if { ![llength $found] } {
       continue
     }
-    lassign $found view_slack value end_pin
+    lassign $found view_slack value end_pin start_pin
     set difference [expr { $view_slack - $flat_slack }]
-    if { $difference <= 0 || $end_pin ne $pin } {
+    if { $difference <= 0 || (!$output && $end_pin ne $pin) } {
       continue
     }
-    set raised [format %.2f [expr { $value + $difference }]]
+    if { $output && $start_pin ne $pin } {
+      lappend unstarted "$name $check $rf $corner"
+      continue
+    }
     # plain names in braces, as find_pin reads them
-    puts $checks [format "set_assigned_check -%s -%s -corner %s -clock rise -from \[flat_pin {%s}\] -to \[flat_pin {%s}\] %s" \
-      $check $rf $corner [get_full_name $clock_pin] [get_full_name $pin] $raised]
-    set_assigned_check -$check -$rf -corner $corner -clock rise -from $clock_pin -to $pin $raised
-    dict set assigned_value [list $name $check $rf $corner] $raised
-    incr assigned
+    if { $output } {
+      set side [dict get {hold min setup max} $check]
+      set moved [format %.2f [expr { [arc_delay $clock_pin $pin $rf $corner $side] + ($check eq "hold" ? -$difference : $difference) }]]
+      puts $checks [format "set_assigned_delay -cell -%s -%s -corner %s -from \[flat_pin {%s}\] -to \[flat_pin {%s}\] %s" \
+        $side $rf $corner [get_full_name $clock_pin] [get_full_name $pin] $moved]
+      set_assigned_delay -cell -$side -$rf -corner $corner -from $clock_pin -to $pin $moved
+      dict set assigned_delay [list $name $side $rf $corner] [list [get_full_name $clock_pin] $moved]
+    } else {
+      set raised [format %.2f [expr { $value + $difference }]]
+      puts $checks [format "set_assigned_check -%s -%s -corner %s -clock rise -from \[flat_pin {%s}\] -to \[flat_pin {%s}\] %s" \
+        $check $rf $corner [get_full_name $clock_pin] [get_full_name $pin] $raised]
+      set_assigned_check -$check -$rf -corner $corner -clock rise -from $clock_pin -to $pin $raised
+      dict set assigned_value [list $name $check $rf $corner] $raised
+    }
     if { $difference > $largest } {
       set largest $difference
       set largest_at "$name $check $rf $corner"
@@ -143,10 +166,16 @@ dict for {name entries} $flat {
   }
 }
 close $checks
-utl::info FLW 961 [format "%d check values raised to the flat slack, by up to %.1f ps (%s)" $assigned $largest $largest_at]
+utl::info FLW 961 [format "%d check values and %d clock-to-output delays moved to the flat slack, by up to %.1f ps (%s)" \
+  [dict size $assigned_value] [dict size $assigned_delay] $largest $largest_at]
+# a view path through an output pin that starts elsewhere goes through the tile from an input pin, which no
+# clock-to-output delay corrects
+if { [llength $unstarted] } {
+  utl::warn FLW 989 "[llength $unstarted] output pins whose lenient view path does not start at the pin, left as they are: $unstarted"
+}
 eco_report "with the flat checks (SPEF)"
 
-# an assigned value must hold at its pin: the timer's check value is read back
+# an assigned value must hold at its pin: the timer's check value and arc delay are read back
 proc check_assigned {} {
   dict for {key raised} $::assigned_value {
     lassign $key name check rf corner
@@ -155,13 +184,25 @@ proc check_assigned {} {
       error "eco_flat.tcl: the check value at $name ($check $rf $corner) reads [lindex $found 1], assigned $raised"
     }
   }
+  dict for {key value} $::assigned_delay {
+    lassign $key name side rf corner
+    lassign $value clock_name moved
+    set delay [arc_delay [find_pin $clock_name] [find_pin $name] $rf $corner $side]
+    if { abs($delay - $moved) > 0.05 } {
+      error "eco_flat.tcl: the clock-to-output delay at $name ($side $rf $corner) reads [format %.2f $delay], assigned $moved"
+    }
+  }
 }
 check_assigned
 
-# tile input pins under the hold margin, with their setup slack; any other hold miss is left to the last round
-proc tile_pin { pin } {
+# tile input pins and endpoints of paths from tile output pins under the hold margin, with their setup
+# slack; any other hold miss is left to the last round
+proc tile_pin { pin direction } {
+  if { [$pin is_top_level_port] } {
+    return 0
+  }
   set cell [get_cells -of_objects $pin]
-  return [expr { [get_property $cell ref_name] eq "bcu_tile" && [get_property $pin direction] eq "input" }]
+  return [expr { [get_property $cell ref_name] eq "bcu_tile" && [get_property $pin direction] eq $direction }]
 }
 proc pin_slacks { pin } {
   set hold 1e30
@@ -182,11 +223,16 @@ proc pin_slacks { pin } {
 }
 # the endpoints first: a later path search frees the path ends of this one
 set short [dict create]
+set inputs 0
 set others 0
 set endpoints [lmap path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $hold_margin] { $path_end pin }]
-foreach pin $endpoints {
-  if { [tile_pin $pin] } {
+  -slack_max $hold_margin] { list [$path_end pin] [get_property $path_end startpoint] }]
+foreach entry $endpoints {
+  lassign $entry pin start_pin
+  if { [tile_pin $pin input] } {
+    dict set short [get_full_name $pin] {}
+    incr inputs
+  } elseif { [tile_pin $start_pin output] && ![$pin is_top_level_port] } {
     dict set short [get_full_name $pin] {}
   } else {
     incr others
@@ -195,9 +241,52 @@ foreach pin $endpoints {
 dict for {name slacks} $short {
   dict set short $name [pin_slacks [find_pin $name]]
 }
-utl::info FLW 962 "[dict size $short] tile input pins under the hold margin of $hold_margin ps; $others other endpoints left to the last round"
+utl::info FLW 962 [format "%d tile input pins and %d endpoints of tile output pins under the hold margin of %s ps; %d other endpoints left to the last round" \
+  $inputs [expr { [dict size $short] - $inputs }] $hold_margin $others]
 
-# a delay cell at each such pin, judged on wire estimates
+# delay cells in front of a pin, the first of delay_cells whose delay covers the need and up to three in a
+# row, judged on wire estimates; true if the pin then keeps both margins
+proc pad_pin { name hold setup } {
+  global added delay_cells hold_margin setup_margin block dbu
+  set pin [find_pin $name]
+  lassign [pin_slacks $pin] est_hold est_setup
+  set chain {}
+  set ok 0
+  for { set stage 1 } { $stage <= 3 && !$ok } { incr stage } {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    incr added
+    set made [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_flat_$added -net_name eco_flat_net_$added]
+    if { [catch { $made getName } buffer] } {
+      set buffer [get_full_name $made]
+    }
+    lappend chain $buffer
+    foreach cell $delay_cells {
+      replace_cell [get_cells $buffer] $cell
+      lassign [pin_slacks $pin] after_hold after_setup
+      set new_hold [expr { $hold + $after_hold - $est_hold }]
+      set new_setup [expr { $setup + $after_setup - $est_setup }]
+      if { $new_hold >= $hold_margin } {
+        set ok 1
+        break
+      }
+    }
+  }
+  set cells [lmap buffer $chain { get_property [get_cells $buffer] ref_name }]
+  if { !$ok || $new_setup < $setup_margin } {
+    utl::warn FLW 963 [format "%s: hold %.1f ps, setup %.1f ps; with %s hold %.1f ps, setup %.1f ps: not mended" \
+      $name $hold $setup $cells $new_hold $new_setup]
+    return 0
+  }
+  utl::info FLW 964 [format "%s: hold %.1f ps, setup %.1f ps; with %s (%s) hold %.1f ps, setup %.1f ps" \
+    $name $hold $setup $chain $cells $new_hold $new_setup]
+  return 1
+}
+
+# a delay cell at each such pin
 set added 0
 set mended {}
 set left {}
@@ -206,52 +295,19 @@ if { [dict size $short] } {
   estimate_parasitics -placement
   set dbu [$block getDbUnitsPerMicron]
   dict for {name slacks} $short {
-    lassign $slacks hold setup
-    set pin [find_pin $name]
-    lassign [pin_slacks $pin] est_hold est_setup
-    set chain {}
-    set ok 0
-    for { set stage 1 } { $stage <= 3 && !$ok } { incr stage } {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-      incr added
-      set made [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
-        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-        -buffer_name eco_flat_$added -net_name eco_flat_net_$added]
-      if { [catch { $made getName } buffer] } {
-        set buffer [get_full_name $made]
-      }
-      lappend chain $buffer
-      foreach cell $delay_cells {
-        replace_cell [get_cells $buffer] $cell
-        lassign [pin_slacks $pin] after_hold after_setup
-        set new_hold [expr { $hold + $after_hold - $est_hold }]
-        set new_setup [expr { $setup + $after_setup - $est_setup }]
-        if { $new_hold >= $hold_margin } {
-          set ok 1
-          break
-        }
-      }
-    }
-    set cells [lmap buffer $chain { get_property [get_cells $buffer] ref_name }]
-    if { !$ok || $new_setup < $setup_margin } {
-      utl::warn FLW 963 [format "%s: hold %.1f ps, setup %.1f ps; with %s hold %.1f ps, setup %.1f ps: not mended" \
-        $name $hold $setup $cells $new_hold $new_setup]
+    if { [pad_pin $name {*}$slacks] } {
+      lappend mended $name
+    } else {
       lappend left $name
-      continue
     }
-    lappend mended $name
-    utl::info FLW 964 [format "%s: hold %.1f ps, setup %.1f ps; with %s (%s) hold %.1f ps, setup %.1f ps" \
-      $name $hold $setup $chain $cells $new_hold $new_setup]
   }
   check_assigned
   eco_report "after the delay cells (wire estimates)"
 }
 if { [llength $left] } {
-  error "eco_flat.tcl: [llength $left] tile input pins that no delay cell mends within the setup margin: $left"
+  error "eco_flat.tcl: [llength $left] pins that no delay cell mends within the setup margin: $left"
 }
-utl::info FLW 965 "$added delay cells on [llength $mended] tile input pins"
+utl::info FLW 965 "$added delay cells on [llength $mended] pins"
 
 # legalise the new cells with a free site on each side, every other cell locked where it stands; clear and
 # route their nets and their row neighbours' as the skew round does
@@ -328,7 +384,7 @@ if { [dict size $new] } {
     error "ECO routing left $violations violations"
   }
 } else {
-  utl::info FLW 967 "no tile input pin under the hold margin; the database is written unchanged"
+  utl::info FLW 967 "no pin to pad under the hold margin; the database is written unchanged"
 }
 
 filler_placement $::env(FILL_CELLS)

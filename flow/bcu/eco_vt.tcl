@@ -20,16 +20,19 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_propagated_clock [all_clocks]
-# the flat round's check values at the tile input pins (eco_flat.tcl), so that paths into the tiles are
-# judged as the flat analysis times them; the file must be there, even if it raises nothing
+# the flat round's check values at the tile input pins and clock-to-output delays at its output pins
+# (eco_flat.tcl), so that paths into and out of the tiles are judged as the flat analysis times them; the
+# file must be there, even if it moves nothing
 if { ![file exists $::env(ECO_FLAT_CHECKS)] } {
   error "eco_vt.tcl: no flat check values at $::env(ECO_FLAT_CHECKS)"
 }
 source $::env(ECO_FLAT_CHECKS)
 set handle [open $::env(ECO_FLAT_CHECKS)]
-set flat_checks [llength [regexp -all -inline -line {^set_assigned_check} [read $handle]]]
+set text [read $handle]
 close $handle
-utl::info FLW 996 "$flat_checks check values from $::env(ECO_FLAT_CHECKS)"
+set flat_checks [llength [regexp -all -inline -line {^set_assigned_check} $text]]
+set flat_delays [llength [regexp -all -inline -line {^set_assigned_delay} $text]]
+utl::info FLW 996 "$flat_checks check values and $flat_delays clock-to-output delays from $::env(ECO_FLAT_CHECKS)"
 # margins in ps: pin properties and path searches speak the library's unit, worst_slack_cmd seconds
 # hold: the margin to reach and the setup slack a slowed cell must have; setup: the margin to reach and
 # the hold slack a quickened cell must have
