@@ -249,21 +249,28 @@ top-final-checks: $(TOP_BUILD)/final.odb $(TOP_TILE_VIEWS)/bcu_tile.lef
 
 .PHONY: top-final-checks
 
-# ECO on the routed top in the ORFS variant "eco": slew and load repair, the clock pins over the slew
-# target, setup by sizing, hold by delay cells, only new and changed cells moved and their nets routed again;
-# then the stock final report (extraction, netlist) and the merged GDS of that variant
+# ECO on the routed top in the ORFS variant "eco": tile input pins near their limit, slew and load repair,
+# the clock pins over the slew target, setup by sizing, hold by delay cells, only new and changed cells moved
+# and their nets routed again; then the stock final report (extraction, netlist) and the merged GDS of that
+# variant
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco
 # margins in ps against what the extraction of the new wires takes back; clock pin slew at SS that leaves
 # the typical corner under sign-off's 60 ps (79 ps at SS read 60.9 ps at TT in the first whole run)
-# ECO_TILE_PIN_SLEW: the slew limit set on the design, which reaches the tiles' input pins (their view has
-# none); the library gives every other pin the same 320 ps
+# ECO_TILE_PIN_SLEW: the library's 320 ps, set on the design for every pin whose view gives no limit (the
+# tiles' input pins have 75 ps of their own)
+# ECO_TILE_PIN_MARGIN: ps under its own limit at which a tile input pin is mended on an extraction in the
+# first two rounds; twice the share of the limit that the second round keeps on other pins (30 of 320 ps),
+# since the long wires into the tiles read furthest off (3 pins over after the first round's repairs, 23 on
+# its extraction)
+TOP_ECO_TILE_PIN_MARGIN = 15
 TOP_ECO_SETTINGS = ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-	ECO_CLOCK_PIN_SLEW=65 ECO_TILE_PIN_SLEW=320
+	ECO_CLOCK_PIN_SLEW=65 ECO_TILE_PIN_SLEW=320 ECO_TILE_PIN_MARGIN=$(TOP_ECO_TILE_PIN_MARGIN)
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco/summary.txt $(TOP_BUILD)/eco.gds
 
-$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG)/eco.tcl $(TOP_CONFIG)/eco_route_finish.tcl
+$(TOP_STAMPS)/eco.sum: STAMP_FILES = $(TOP_CONFIG)/eco.tcl $(TOP_CONFIG)/eco_tile_pins.tcl \
+	$(TOP_CONFIG)/eco_route_finish.tcl
 $(TOP_STAMPS)/eco.sum: STAMP_TEXT = $(TOP_ECO_SETTINGS) $(TOP_LATE_DONT_USE)
 
 # the first round in two stages: its repair and routing end in eco_routed.odb with the router's markers, and
@@ -285,12 +292,15 @@ $(TOP_BUILD)/eco_round1.odb: $(TOP_ECO_RESULTS)/eco_routed.odb $(TOP_STAMPS)/eco
 
 # second round in the variant "eco_size": every delay cell that the first round took as a repeater, and the
 # buffers whose slew is over the target on its extracted SPEF (ECO_SIZE_SLEW_MARGIN in ps under the limit,
-# against the difference between the flow's extraction and sign-off's), are sized up in place, and their
-# nets are routed again
+# against the difference between the flow's extraction and sign-off's), are sized up in place; tile input
+# pins near their limit on that SPEF are mended as in the first round, with its margins; the nets of these
+# cells are routed again
 TOP_ECO_SIZE_RESULTS = $(TOP_BUILD)/results/asap7/bcu/eco_size
-TOP_ECO_SIZE_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) ECO_TILE_PIN_SLEW=320 ECO_SIZE_SLEW_MARGIN=30
+TOP_ECO_SIZE_SETTINGS = ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) ECO_TILE_PIN_SLEW=320 ECO_SIZE_SLEW_MARGIN=30 \
+	ECO_TILE_PIN_MARGIN=$(TOP_ECO_TILE_PIN_MARGIN) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
 
-$(TOP_STAMPS)/eco_size.sum: STAMP_FILES = $(TOP_CONFIG)/eco_size.tcl $(TOP_CONFIG)/eco_route_finish.tcl
+$(TOP_STAMPS)/eco_size.sum: STAMP_FILES = $(TOP_CONFIG)/eco_size.tcl $(TOP_CONFIG)/eco_tile_pins.tcl \
+	$(TOP_CONFIG)/eco_route_finish.tcl
 $(TOP_STAMPS)/eco_size.sum: STAMP_TEXT = $(TOP_ECO_SIZE_SETTINGS) $(TOP_LATE_DONT_USE)
 
 $(TOP_BUILD)/eco_round2.odb: $(TOP_BUILD)/eco_round1.odb $(TOP_STAMPS)/eco_size.sum

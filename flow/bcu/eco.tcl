@@ -9,8 +9,8 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# the tile's view gives its input pins no slew limit, so the library's limit is set on the design, where it
-# reaches every pin that has none
+# the library's limit is set on the design, where it reaches every pin whose view gives none; the tiles'
+# input pins keep the lower limit of their own view
 set_max_transition $::env(ECO_TILE_PIN_SLEW) [current_design]
 
 proc eco_report { tag } {
@@ -83,16 +83,29 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# first slew repair, on the SPEF
+# tile input pins near their limit, on the SPEF, since placement estimates read the long wires into them
+# too fast
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+source [file join [file dirname [info script]] eco_tile_pins.tcl]
+set tile_pins [mend_tile_pins eco_tilepin $::env(ECO_TILE_PIN_SLEW) $::env(ECO_TILE_PIN_MARGIN) $setup_margin $hold_margin 971 972]
+utl::info FLW 971 [format "%d tile input pins over their limit less %s ps: %d buffered, %d by a larger driver, %s" \
+  [dict get $tile_pins over] $::env(ECO_TILE_PIN_MARGIN) [dict get $tile_pins buffers] [dict get $tile_pins drivers] \
+  "[dict get $tile_pins shared] with another pin of their net; [dict get $tile_pins left] still over on the estimate"]
+eco_report "after the tile input pins"
+
+# first slew repair, on the SPEF, without the delay cells, which the slew repairs took as repeaters; hold
+# repair needs them back
+set delay_repeaters HB*xp67_ASAP7_75t_*
+set_dont_use $delay_repeaters
 repair_design -verbose
+unset_dont_use $delay_repeaters
 
 # an empty incremental session fills the global router's net tables, which its callback reads on every
 # resize. Setup is mended by sizing and Vt swaps only, since buffering and pin swaps crash or find no usable
 # route on routed nets (RSZ-0074)
 global_route -start_incremental
 global_route -end_incremental
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -199,7 +212,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 eco_report "placement estimates"
 
+# again without the delay cells
+set_dont_use $delay_repeaters
 repair_design -slew_margin 5 -verbose
+unset_dont_use $delay_repeaters
 eco_report "after slew repair, placement estimates"
 
 # legalise with every other cell locked. A moving cell keeps a free site on each side, since a new cell
@@ -263,6 +279,22 @@ proc clear_wires {} {
 }
 set ::eco_touched [dict create]
 foreach inst [$block getInsts] {
+  # a macro's pins carry whole buses, so of a tile or SRAM only the old and new nets of a reconnected pin
+  # are cleared (a buffer at a tile input pin reconnects it)
+  if { [[$inst getMaster] isBlock] } {
+    set before [lindex [dict get $start [$inst getName]] 2]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      set old [dict get $before [[$pin getMTerm] getName]]
+      if { $old ne [expr { $net eq "NULL" ? "" : [$net getName] }] } {
+        clear_net $net
+        if { $old ne "" } {
+          clear_net [$block findNet $old]
+        }
+      }
+    }
+    continue
+  }
   if { [changed $start $inst place] || [changed $start $inst pins] } {
     foreach pin [$inst getITerms] {
       clear_net [$pin getNet]
@@ -277,8 +309,11 @@ dict for {name net} $::eco_touched {
 }
 
 # clock nets stay out of this second ring, since none of their pins changed and the tree keeps the wires
-# that its skew was measured on
+# that its skew was measured on; so do the macros
 dict for {name inst} $reached {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if { $net ne "NULL" && [$net getSigType] ne "CLOCK" } {

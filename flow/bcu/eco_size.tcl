@@ -1,7 +1,9 @@
 # Second ECO round on the routed top, run by ORFS in the variant "eco_size" from the first round's final
 # database: every delay cell that the first round's slew repair took as a repeater, and every buffer whose
 # output slew is over the target on the first round's extracted SPEF, gets a buffer of its Vt strong enough
-# for the target, in place, and only their nets and their neighbours' are routed again. No cell is added.
+# for the target, in place. Each tile input pin over its own limit less ECO_TILE_PIN_MARGIN on that SPEF
+# gets a buffer beside it, or a larger driver, as in the first round (eco_tile_pins.tcl). Only the nets of
+# these cells and their neighbours' are routed again.
 #
 # The first round repairs slew on wire estimates from the placement (the resizer's own slew calculation
 # reads no SPEF), and its repeaters were then short of the routed wires: sign-off of that round read 13
@@ -21,7 +23,7 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-# the same design-wide limit as the first round, which reaches the tiles' input pins
+# the same design-wide limit as the first round
 set_max_transition $::env(ECO_TILE_PIN_SLEW) [current_design]
 # the target below the limit, against the difference between the flow's extraction and sign-off's
 set target [expr { $::env(ECO_TILE_PIN_SLEW) - $::env(ECO_SIZE_SLEW_MARGIN) }]
@@ -83,18 +85,30 @@ foreach entry [slow_drivers $target] {
 foreach entry [slow_drivers $target] {
   utl::warn FLW 983 [format "%s (%s) still at %.1f ps" {*}$entry]
 }
+
+# tile input pins near their limit on the first round's extraction, which no target above reaches
+source [file join [file dirname [info script]] eco_tile_pins.tcl]
+set tile_pins [mend_tile_pins eco_size_tilepin $::env(ECO_TILE_PIN_SLEW) $::env(ECO_TILE_PIN_MARGIN) \
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 986 989]
+utl::info FLW 986 [format "%d tile input pins over their limit less %s ps: %d buffered, %d by a larger driver, %s" \
+  [dict get $tile_pins over] $::env(ECO_TILE_PIN_MARGIN) [dict get $tile_pins buffers] [dict get $tile_pins drivers] \
+  "[dict get $tile_pins shared] with another pin of their net; [dict get $tile_pins left] still over on the estimate"]
+dict for {name inst} [dict get $tile_pins cells] {
+  dict set sized $name $inst
+}
+
 eco_report "after sizing"
 report_check_types -max_slew -max_capacitance -violators
 # a stronger driver speeds its own path and loads the one before it a little more: a new miss stops here
 if { [sta::worst_slack_cmd max] < min(0, $start_setup) || [sta::worst_slack_cmd min] < min(0, $start_hold) } {
-  error "sizing the repeaters made a new timing miss"
+  error "sizing the repeaters or mending the tile input pins made a new timing miss"
 }
 # a trial stops here, having written nothing
 if { [env_var_equals ECO_TRIAL 1] } {
   exit
 }
 
-# legalise the resized cells with a free site on each side, every other cell locked where it stands
+# legalise the resized and new cells with a free site on each side, every other cell locked where it stands
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -112,7 +126,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# every net of a resized cell, and every net of each cell within 2 um of it in its row, is routed again
+# every net of a resized or new cell, and every net of each cell within 2 um of it in its row, is routed
+# again. A macro beside a cell is left alone, since its pins carry whole buses
 set touched [dict create]
 proc touch { net } {
   upvar touched touched
@@ -123,6 +138,9 @@ proc touch { net } {
 dict for {name inst} $sized {
   set box [$inst getBBox]
   foreach other [$block getInsts] {
+    if { [[$other getMaster] isBlock] } {
+      continue
+    }
     set other_box [$other getBBox]
     if { [$other_box yMin] == [$box yMin] && [$other_box xMax] >= [$box xMin] - 2000 && [$other_box xMin] <= [$box xMax] + 2000 } {
       foreach pin [$other getITerms] {
@@ -142,7 +160,7 @@ dict for {name net} $touched {
     incr cleared
   }
 }
-utl::info FLW 985 "[dict size $sized] cells resized, [dict size $touched] nets touched, $cleared wires removed"
+utl::info FLW 985 "[dict size $sized] cells resized or added, [dict size $touched] nets touched, $cleared wires removed"
 
 if { $cleared } {
   source $::env(FASTROUTE_TCL)
