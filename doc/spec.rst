@@ -664,7 +664,9 @@ The runs of the top-level testbench are:
        periods later, where every status must be the run's result or a rejection, and the count of each
        is printed
    * - test=cases
-     - fixed inputs with their expected results, kept in tests/cases/
+     - fixed inputs with their expected results, kept in tests/cases/, then each case again from reset with
+       out_ready toggling in both phases, low for the cycle after each transfer, and low until the first beat
+       has waited 2,000 cycles and then toggling, every beat compared in order and counted
    * - test=virus
      - N = 2 * COLS with every slot scaled, every group interval exact, and the activity window printed.
        +virus_n=4 and +virus_n=5 check the lag of the first block given in the interface manual

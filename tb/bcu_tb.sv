@@ -26,6 +26,7 @@ module bcu_tb;
   localparam int CASE_DEPTH = 8192;
   localparam int TRANSFER_BEFORE = 4;
   localparam int TRANSFER_CYCLES = 80;
+  localparam int PARK_CYCLES = 2000;
 
   // macro numbers in the fail map
   localparam logic [MACROS-1:0] MAP_REORDER = 14'b00_0000_0000_0011;
@@ -186,11 +187,13 @@ module bcu_tb;
 
   // stream driver and monitor
   typedef enum int {RUNNING, ENTERING, HELD, LEAVING} reset_phase_t;
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STEP} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STEP, READY_PHASE, READY_AFTER} ready_mode_t;
 
   reset_phase_t reset_phase = ENTERING;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 60;
+  int ready_period = 2;
+  int ready_low = 1;
   int gap_percent = 0;
   int step = 0;
   int gap_phase = -1;
@@ -253,6 +256,7 @@ module bcu_tb;
   // the reference model's case files, cross-checked against the manual's arithmetic
   logic [131:0] case_stream [CASE_DEPTH];
   logic [131:0] case_output [CASE_DEPTH];
+  string case_names [6] = '{"modup_n12", "moddown_k12_l24", "modup_two_pass", "modup_four_pass", "modup_n2", "dropped_packets"};
 
   // power-virus window: three blocks of output, while later blocks still enter
   localparam int VIRUS_BLOCKS = 7;
@@ -1910,18 +1914,68 @@ module bcu_tb;
     endtask
 
     static task run_cases();
-      string names [6] = '{"modup_n12", "moddown_k12_l24", "modup_two_pass", "modup_four_pass", "modup_n2", "dropped_packets"};
       lenient = 1'b1;
-      foreach (names[index]) begin
+      foreach (case_names[index]) begin
         core_reset();
         ready_mode = index % 2 ? READY_RANDOM : READY_ALWAYS;
         ready_percent = 70;
         gap_percent = index % 2 ? 20 : 0;
-        run_case(names[index]);
+        run_case(case_names[index]);
         wait_drained();
       end
       ready_mode = READY_ALWAYS;
       gap_percent = 0;
+      lenient = 1'b0;
+    endtask
+
+    // one case from a fresh reset under a fixed out_ready pattern. A parked case keeps out_ready low
+    // until its first beats have waited PARK_CYCLES at the port, so that the output banks fill behind them.
+    // The case goes by its number because Verilator 5.046 corrupts a string argument of a task that waits.
+    static task play_case(int number, ready_mode_t mode, int period, int low, bit parked);
+      longint taken = output_beats;
+      int count;
+      int waited = 0;
+      core_reset();
+      ready_period = period;
+      ready_low = low;
+      ready_mode = parked ? READY_LOW : mode;
+      run_case(case_names[number]);
+      count = expected.size();
+
+      if (parked) begin
+        while (out_valid !== 1'b1 && waited < STALL_CYCLES) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (out_valid !== 1'b1)
+          fail($sformatf("case %s: no output beat within %0d cycles while parked", case_names[number], STALL_CYCLES));
+        wait_cycles(PARK_CYCLES);
+        ready_mode = mode;
+      end
+
+      wait_drained();
+      if (output_beats - taken != count)
+        fail($sformatf("case %s under out_ready %s %0d/%0d: %0d beats taken, %0d expected", case_names[number],
+                       mode.name(), period, low, output_beats - taken, count));
+    endtask
+
+    // out_ready toggling in both phases, low after each transfer, and released after a long stall
+    static task run_handshake();
+      ready_mode_t modes [4] = '{READY_PHASE, READY_PHASE, READY_AFTER, READY_PHASE};
+      int periods [4] = '{2, 2, 2, 3};
+      int lows [4] = '{1, 0, 0, 1};
+      lenient = 1'b1;
+      for (int number = 0; number < $size(case_names); number++)
+        play_case(number, READY_PHASE, 2, 1, 1'b0);
+
+      for (int number = 0; number < $size(case_names); number++) begin
+        play_case(number, READY_PHASE, 2, 0, 1'b0);
+        play_case(number, READY_AFTER, 2, 0, 1'b0);
+      end
+
+      for (int number = 0; number < $size(case_names); number++)
+        play_case(number, modes[number % 4], periods[number % 4], lows[number % 4], 1'b1);
+      ready_mode = READY_ALWAYS;
       lenient = 1'b0;
     endtask
   endclass
@@ -1960,9 +2014,12 @@ module bcu_tb;
     end
 
     // output side
+    if (reset_phase != ENTERING && $isunknown({out_valid, out_last}))
+      fail($sformatf("out_valid %b out_last %b once the core reset has acted", out_valid, out_last));
     if (reset_phase == RUNNING) begin
       if (output_held && (!out_valid || out_data !== held_data || out_last !== held_last))
-        fail("out_valid, out_data or out_last changed before the transfer");
+        fail($sformatf("beat changed before its transfer: out_valid %b out_data %h last %b, held %h last %b", out_valid,
+                       out_data, out_last, held_data, held_last));
       if (out_valid && out_ready) begin
         last_progress = cycle;
         output_position = out_last ? 0 : output_position + 1;
@@ -1981,6 +2038,8 @@ module bcu_tb;
       READY_ALWAYS: out_ready <= 1'b1;
       READY_RANDOM: out_ready <= $urandom_range(99, 0) < ready_percent;
       READY_STEP: out_ready <= stall_taken || output_position % step != stall_phase;
+      READY_PHASE: out_ready <= cycle % ready_period != ready_low;
+      READY_AFTER: out_ready <= !(out_valid && out_ready);
       default: out_ready <= 1'b0;
     endcase
 
@@ -2093,7 +2152,10 @@ module bcu_tb;
       "bist": Steps::run_bist();
       "bist_traffic": Steps::run_bist_traffic();
       "resets": Steps::run_resets();
-      "cases": Steps::run_cases();
+      "cases": begin
+        Steps::run_cases();
+        Steps::run_handshake();
+      end
       "virus": Steps::run_virus();
       default: fatal($sformatf("unknown test %s", test));
     endcase
