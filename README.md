@@ -31,31 +31,21 @@ shift, and signoff/pending held no open row. That database is not tagged; v1.0 s
 sign-offs of both levels (tile 60abf11, top flow 0eac362 in a work tree) are kept in runs/release.rst and
 runs/closure.rst.
 
-**Towards release 1.1** (not released, not signed off). The flow now hands each tile a sharp clock edge and
-closes the paths into the tiles in its main flow: each level's tree starts at a buffer beside its clk pin, a
-BUFx12 on kept sites beside each tile's clk pin drives it with balancing ahead of it, both levels limit
-clock-path slew to 75 ps, the tree is split where a wire is too slow and balanced again after global route,
-and the views are characterised at the handed-over clock slew with the derates in their check values and a 75
-ps slew limit on their inputs (specification, Clock hand-over; runs/clock_handover.rst). New checks of the
-project's own: `make clock-slew` (every clock-tree pin at SS, TT and FF in each mode on each level's final
-layout) and `make view-check` (every view input check against the flat analysis), both seen to fail on the
-release 1.0 databases. The first ECO round now routes only the nets it clears, and `make signoff` runs
-independent steps side by side and records each step's time. Setup from the scan_in ports is a false path in
-func and mbist (hold stays timed), proved on the netlists by `make scan-in-cone`, part of `make checks`. `make
-signoff` on this flow (503669a, from an empty build folder) passes the tile's steps (SIGNOFF PASS bcu_tile, 28
-checks, record 20 of 20; setup +21.6 ps, hold +6.7 ps) and takes the top past the 30 ps route gate (global
-route: setup -24.8 ps at SS from the out_ready input port, hold +7.4 ps at FF, no overflow) to a detailed
-route with 0 markers. The ECO's five rounds (flow 9faefc6) end at setup -13.7 ps at SS on the flow's
-extraction (out_ready into u_stream_out), hold +4.4 ps at FF, flat skew 79.3 ps. On that database make
-signoff's top-check, top-power-check, handoff-top and ir-virus-top pass (1.851% VDD, 1.744% VSS with the
-tile's drop), and sign-off's run of bcu fails three checks: slack (setup -13.7 ps at SS, 13 endpoints from
-out_ready, TNS -104 ps), electrical (19 tile input pins over their 75 ps slew limit at SS, worst 106.6 ps at
-tile 7's west_residue[18]) and crossings (the 16 scan_in bits, which bcu.toml now lists with their reason);
-the flat analysis also misses setup by 36.9 ps at SS and hold by 0.4 ps at FF, and two clock-tree pins made by
-the step after global routing are over the 75 ps clock slew limit (clksplit_90/A 182.6 ps at SS). bcu is not
-signed off on this flow, and runs/signoff.csv holds release 1.0's figures for bcu, which this flow has not
-reproduced (runs/clock_handover.rst, signoff/pending). Until release 1.1 is signed off, the release figures
-below are those of release 1.0 and its flat ECO round.
+**Towards release 1.1** (not released). The flow now hands each tile a sharp clock edge: each level's tree
+starts at a buffer beside its clk pin, a BUFx12 beside each tile's clk pin drives it, clock-path slew is held
+to 75 ps at both levels, and the tile's views carry the derates and a 75 ps slew limit on their inputs
+(runs/clock_handover.rst). Setup from the scan_in ports is a false path in func and mbist, proved by `make
+scan-in-cone`. `make clock-slew`, `make view-check` and `make out-ready-fanout` are checks of the project's
+own.
+
+**bcu is not signed off on this flow.** The last top that `make signoff` built (flow 503669a with the ECO
+of 9faefc6; its sign-off run was not finished) failed sign-off's slack check (setup -13.7 ps at SS, out_ready into u_stream_out) and
+electrical check (19 tile input pins over 75 ps, worst 106.6 ps), the flat analysis after the ECO's third
+round (setup -36.9 ps at SS, hold -0.4 ps at FF) and the clock-slew limit (182.6 ps on a split buffer of the
+tree), while the tile passed (SIGNOFF PASS bcu_tile, 28 checks). Each miss and its mend stands in
+signoff/pending; the mends (out_ready reaches four registers, tree splits placed beside the tiles, tile pins
+mended on each extraction in the ECO, the flat round extended to tile outputs) have not yet been through a
+routed build. The release figures below are those of release 1.0.
 
 ## Targets and results
 
