@@ -144,9 +144,9 @@ foreach sta_pin [get_pins -hierarchical *] {
   set net [$pin getNet]
   if { [string match ICG* $master] } {
     incr mended
-    utl::info FLW 952 [format "%s at %.1f ps: clkmend_%d halfway along its %.1f um from %s" [get_full_name $sta_pin] \
+    utl::info FLW 952 [format "%s at %.1f ps: clkmend_%d on its %.1f um from %s" [get_full_name $sta_pin] \
       $slew $mended [expr { [distance $pin $net] / 1000.0 }] [$net getName]]
-    split_wire $pin clkmend_$mended
+    split_wire $pin clkmend_$mended [block_boxes $block]
     continue
   }
   set leaf [nearest_net $pin $leaves]
