@@ -427,3 +427,51 @@ block, or a tree that does not cross a tile, is the mend; neither has been writt
   and not verified. The rest of the run (drc and the checks after it), make checks, scan-sim-top, clock-slew
   and view-check had not reported when this was written; runs/signoff.csv still holds release 1.0's figures
   for bcu.
+
+Mends of the rebuild's misses
+-----------------------------
+
+The rebuild above left four causes open. Each is mended on the existing flow:
+
+- out_ready formed the load enable of all 129 beat registers of u_stream_out behind its 375 ps input delay.
+  The stream now holds two beat registers filled in turn while one is free, and out_ready reaches only the
+  beat count, the send pointer and out_valid (bc86b05). ``make out-ready-fanout`` (inside ``make checks``)
+  counts the register inputs in the port's fan-out: bcu_stream_out synthesized alone gives 122 for the old
+  RTL (fail) and 4 for the new; the top's synthesis netlist of this run gives 4.
+- The tree's split buffers went halfway along a straight line that could fall inside a tile. They now go
+  beside the block in the way, on the side that leaves the longer half of the route shortest, and the step
+  measures once more after its last split (c7d5473, 222478b).
+- No ECO round judged the tile input pins on an extraction, and the first round's slew repair took HB delay
+  cells as repeaters. The first two rounds now mend every tile input pin within 15 ps of its limit on the
+  SPEF they read, and the repairs run without the delay cells (a9d696b).
+- The flat round judged only paths into the tiles. It now also moves a tile's clock-to-output delay where
+  the view is more lenient than the flat analysis, and pads hold endpoints of paths from tile outputs
+  (1beb9a5).
+
+``make signoff`` was started at 388212f in the checkout, whose build folder held the tile built from the same
+tile files (kept by the content stamps). The top's tree step stopped on a call of split_wire with the old
+arguments in the clock-gate mend of post_cts.tcl; with that mended (222478b), ``make signoff`` was started
+again on the same folder, where synthesis, floorplan and placement were kept.
+
+- Tile: SIGNOFF PASS bcu_tile (signoff-tile 19.1 min), scan-sim-tile, ir-virus-tile and tile-check pass.
+- Top synthesis: 40,231 cells (39,700 in release 1.0).
+- Tree step: 110 buffers split tree wires over 60 ps on placement estimates; balancing target 695.9 ps at SS
+  (152 delay buffers).
+- Step after global routing: 4 buffers split wires over 65 ps (57 in the scratch run of b6aa438), none left
+  over; balancing target 776.0 ps at SS, 288 delay buffers.
+- Global route (build/top/grt/summary.txt), against the last rebuild:
+
+  ============================  ==========================  =========================
+  figure                        503669a                     222478b
+  ============================  ==========================  =========================
+  setup at SS, func and mbist   -24.8 ps (out_ready)        -6.1 ps (u_scaler.z5 into
+                                                            r6[29]), TNS -20.0 ps
+  hold at FF                    +7.4 ps                     +14.3 ps
+  shift setup, hold at FF       +636.6 ps, +9.9 ps          +624.1 ps (SS), +16.7 ps
+  flat skew at SS, FF           47.7 ps, 59.6 ps            61.2 ps, 44.6 ps
+  overflow                      0                           0
+  cells, SLVT                   53,923, 7.1%                54,721, 6.1%
+  ============================  ==========================  =========================
+
+  No path from out_ready is among the 60 listed at SS. The route gate (30 ps) passed, and detailed routing
+  started at about 10:00 of the run's day.
