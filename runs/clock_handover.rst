@@ -473,5 +473,24 @@ again on the same folder, where synthesis, floorplan and placement were kept.
   cells, SLVT                   53,923, 7.1%                54,721, 6.1%
   ============================  ==========================  =========================
 
-  No path from out_ready is among the 60 listed at SS. The route gate (30 ps) passed, and detailed routing
-  started at about 10:00 of the run's day.
+  No path from out_ready is among the 60 listed at SS. The route gate (30 ps) passed.
+- Detailed route: 0 markers after five passes (11,377 after the first), 84 min at 12 threads (5,067 s, peak
+  23.8 GB), against eight passes and 99.6 min at 503669a.
+- ECO round 1 (eco.tcl, a9d696b) on the flow's extraction of the routed top: it started at setup -13.2 ps,
+  hold -2.5 ps and 48 pins over their slew limit. The tile input pins were mended first::
+
+    [INFO FLW-0971] 139 tile input pins over their limit less 15 ps: 137 buffered, 2 by a larger driver, 0 with
+        another pin of their net; 0 still over on the estimate
+    [INFO FLW-0960] after the tile input pins: setup WNS -13.2 ps, hold WNS -2.5 ps, 0 pins over their slew limit
+    [INFO FLW-0960] after timing repair: setup WNS 4.9 ps, hold WNS 5.1 ps, 0 pins over their slew limit
+    [INFO FLW-0960] after slew repair, placement estimates: setup WNS -49.1 ps, hold WNS 12.7 ps, 0 pins over
+
+  The worst tile pin was tile[2].u_tile/west_pass[1] at 118.3 ps, 14.6 ps behind its BUFx24. The slew repair
+  on placement estimates found nothing to mend, so no delay cell went in as a repeater (the -49.1 ps is the
+  estimate's own reading, which the round's extraction replaces). 379 cells were legalised and 2,718 wires
+  cleared (5,816 at 503669a, where a reconnected tile pin cleared every net of its tile); routing was running
+  when this was written, so the round has no extracted figure yet.
+
+Not run yet on this build: the rest of the ECO, sign-off's run of bcu, make checks, scan-sim-top, clock-slew,
+view-check, top-check, top-power-check, ir-virus-top and handoff-top. The picture of the routed top before its
+ECO is runs/pictures/bcu_mended_routed.png (image.tcl on build/top/final.odb, reduced).

@@ -879,3 +879,25 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 
      - 
      - clock_handover.rst
+   * - make signoff at 222478b (mends of out_ready, tree splits, tile pins, flat round), global route
+     - bcu
+     - bc86b05
+     - no path from out_ready listed; 4 tree splits after global route, none left over; flat skew 61.2 ps SS; overflow 0
+     - -6.1
+     - -20.0
+     - 14.3
+     - 
+     - 
+     - 
+     - clock_handover.rst
+   * - same build, detailed route and final extraction; ECO round 1 up to its router
+     - bcu
+     - bc86b05
+     - 0 markers after five passes (84 min); on the extraction 48 pins over their slew limit, 139 tile pins buffered or sized, then setup +4.9, hold +5.1 ps on the SPEF; 2,718 wires cleared
+     - -13.2
+     - 
+     - -2.5
+     - 
+     - 0
+     - 
+     - clock_handover.rst

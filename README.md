@@ -38,14 +38,18 @@ to 75 ps at both levels, and the tile's views carry the derates and a 75 ps slew
 scan-in-cone`. `make clock-slew`, `make view-check` and `make out-ready-fanout` are checks of the project's
 own.
 
-**bcu is not signed off on this flow.** The last top that `make signoff` built (flow 503669a with the ECO
-of 9faefc6; its sign-off run was not finished) failed sign-off's slack check (setup -13.7 ps at SS, out_ready into u_stream_out) and
-electrical check (19 tile input pins over 75 ps, worst 106.6 ps), the flat analysis after the ECO's third
-round (setup -36.9 ps at SS, hold -0.4 ps at FF) and the clock-slew limit (182.6 ps on a split buffer of the
-tree), while the tile passed (SIGNOFF PASS bcu_tile, 28 checks). Each miss and its mend stands in
-signoff/pending; the mends (out_ready reaches four registers, tree splits placed beside the tiles, tile pins
-mended on each extraction in the ECO, the flat round extended to tile outputs) have not yet been through a
-routed build. The release figures below are those of release 1.0.
+**bcu is not signed off on this flow.** The last top that `make signoff` carried through its ECO (flow
+503669a with the ECO of 9faefc6; its sign-off run was not finished) failed sign-off's slack check (setup
+-13.7 ps at SS, out_ready into u_stream_out) and electrical check (19 tile input pins over 75 ps, worst 106.6
+ps), the flat analysis after the ECO's third round (setup -36.9 ps at SS, hold -0.4 ps at FF) and the
+clock-slew limit (182.6 ps on a split buffer of the tree), while the tile passed (SIGNOFF PASS bcu_tile, 28
+checks). With their mends (out_ready reaches four registers, tree splits placed beside the tiles, tile pins
+mended on each extraction in the ECO, the flat round extended to tile outputs), `make signoff` at 222478b
+routed the top (global route setup -6.1 ps at SS with no path from out_ready, 0 markers after detailed
+routing; picture runs/pictures/bcu_mended_routed.png), and its ECO's first round mended all 139 tile input
+pins near their limit; the rest of that run had not finished when this was written (runs/clock_handover.rst,
+Mends of the rebuild's misses). Each miss stands in signoff/pending. The release figures below are those of
+release 1.0.
 
 ## Targets and results
 
