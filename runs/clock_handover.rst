@@ -488,8 +488,24 @@ again on the same folder, where synthesis, floorplan and placement were kept.
   The worst tile pin was tile[2].u_tile/west_pass[1] at 118.3 ps, 14.6 ps behind its BUFx24. The slew repair
   on placement estimates found nothing to mend, so no delay cell went in as a repeater (the -49.1 ps is the
   estimate's own reading, which the round's extraction replaces). 379 cells were legalised and 2,718 wires
-  cleared (5,816 at 503669a, where a reconnected tile pin cleared every net of its tile); routing was running
-  when this was written, so the round has no extracted figure yet.
+  cleared (5,816 at 503669a, where a reconnected tile pin cleared every net of its tile). The router ended
+  with 0 markers, and the round's extracted report (6_final_corners.rpt, func) reads:
+
+  ===========================  ===========================  ==============================
+  figure                       round 1 at 503669a           round 1 at 222478b
+  ===========================  ===========================  ==============================
+  setup at SS                  -90.1 ps (cfg_data into      -1.2 ps (out_ready into
+                               tile 7, 4 HB repeaters)      u_stream_out.out_valid)
+  hold at FF                   +4.4 ps                      +5.1 ps
+  pins over their slew limit   23                           0
+  ===========================  ===========================  ==============================
+
+  The last setup path runs from out_ready through a 112.5 ps HB4xp67 that hold repair put in (the port's
+  minimum input delay is 0 against registers clocked about 650 ps late at SS) into out_valid's single
+  register, which keeps 375 ps of input delay.
+- ECO round 2 (eco_size.tcl) on round 1's extraction buffered 14 more tile input pins within 15 ps of their
+  limit (worst 68.1 ps at tile[0].u_tile/west_residue[22]), 84 cells resized or added, 206 wires cleared; it
+  was routing when this was written.
 
 Not run yet on this build: the rest of the ECO, sign-off's run of bcu, make checks, scan-sim-top, clock-slew,
 view-check, top-check, top-power-check, ir-virus-top and handoff-top. The picture of the routed top before its

@@ -901,3 +901,14 @@ global and detailed routing were not run. Figures of routed runs are sign-off's 
      - 0
      - 
      - clock_handover.rst
+   * - same build, ECO round 1 (eco.tcl, a9d696b) routed and extracted
+     - bcu
+     - bc86b05
+     - 139 tile pins buffered or sized, no delay cell as repeater; router 0 markers; 0 pins over their slew limit; worst setup out_ready to out_valid through a hold cell
+     - -1.2
+     - 
+     - 5.1
+     - 
+     - 0
+     - 
+     - clock_handover.rst

@@ -46,8 +46,8 @@ clock-slew limit (182.6 ps on a split buffer of the tree), while the tile passed
 checks). With their mends (out_ready reaches four registers, tree splits placed beside the tiles, tile pins
 mended on each extraction in the ECO, the flat round extended to tile outputs), `make signoff` at 222478b
 routed the top (global route setup -6.1 ps at SS with no path from out_ready, 0 markers after detailed
-routing; picture runs/pictures/bcu_mended_routed.png), and its ECO's first round mended all 139 tile input
-pins near their limit; the rest of that run had not finished when this was written (runs/clock_handover.rst,
+routing; picture runs/pictures/bcu_mended_routed.png), and after its ECO's first round (all 139 tile input pins near
+their limit mended) the extraction reads setup -1.2 ps at SS, hold +5.1 ps at FF and no pin over its slew limit; the rest of that run had not finished when this was written (runs/clock_handover.rst,
 Mends of the rebuild's misses). Each miss stands in signoff/pending. The release figures below are those of
 release 1.0.
 
