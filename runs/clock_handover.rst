@@ -504,8 +504,9 @@ again on the same folder, where synthesis, floorplan and placement were kept.
   minimum input delay is 0 against registers clocked about 650 ps late at SS) into out_valid's single
   register, which keeps 375 ps of input delay.
 - ECO round 2 (eco_size.tcl) on round 1's extraction buffered 14 more tile input pins within 15 ps of their
-  limit (worst 68.1 ps at tile[0].u_tile/west_residue[22]), 84 cells resized or added, 206 wires cleared; it
-  was routing when this was written.
+  limit (worst 68.1 ps at tile[0].u_tile/west_residue[22]), 84 cells resized or added, 206 wires cleared. Its
+  extraction reads the same setup -1.2 ps at SS and hold +5.1 ps at FF, and 0 pins over their slew limit.
+  Round 3 was running when this was written.
 
 Not run yet on this build: the rest of the ECO, sign-off's run of bcu, make checks, scan-sim-top, clock-slew,
 view-check, top-check, top-power-check, ir-virus-top and handoff-top. The picture of the routed top before its
